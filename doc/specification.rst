@@ -283,7 +283,7 @@ for uI and uQ each: round to nearest with ties up, then saturate to 8 bits. The
 rounding half enters through a free bit of the stage 5 constant row of the ii
 and iq products, so that each sum takes it once with no new logic level, and
 stage 7 saturates from bits 24:13 of the stage 6 sums. The latency stays seven
-cycles. ``eco/dpd_rounding.patch`` holds the change, and ``eco/cases`` the bench
+cycles. ``eco/dpd_rounding.patch`` holds the change, and ``tests/cases/rounding`` the bench
 cases that the model writes for it (``model/cases.py --rounding``).
 
 Capture
@@ -435,9 +435,16 @@ The outline follows from the synthesis of the frozen RTL at ``FIR_TAPS`` = 3:
 starting utilization of 52%, need 21,427 um² of core. At 1.5:1, with the core
 sized in steps of the row height and the site grid, that gives a core of
 180.576 x 118.800 um (1.52:1) inside a die of 189.216 x 127.440 um, with east and
-west the short edges. The outline stays fixed from here on. (Before the last
-RTL change the synthesis was 90 um² larger and gave a core of
-178.848 x 120.960 um.)
+west the short edges. (Before the last RTL change the synthesis was 90 um²
+larger and gave a core of 178.848 x 120.960 um.)
+
+The outline stays fixed from here on. The flow's settings hold the core and
+die as the figures above, and the floorplan reports the utilization that
+results (51.9% at freeze). It stops with an error above 56%, because the
+placer's density of 0.62 must still leave room for taps, the clock tree and
+about six points of repair. The floorplan check holds the placed design to
+the same figures, and the specification's limits hold the die area to
+24,113.0 to 24,114.5 um².
 
 Data flows west to east, stream and chain 0 in the north half and stream and
 chain 1 in the south, the south a mirror image of the north.

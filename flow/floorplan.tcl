@@ -9,6 +9,9 @@ proc snap_up {value grid} {
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
+proc on_grid {value grid} {
+    return [expr {abs($value / $grid - round($value / $grid)) < 1e-6}]
+}
 
 # A macro flipped in y keeps its M4 pins on their tracks only half a track
 # off the 2.16 um grid, which is 1.08 um from the core origin.
@@ -18,14 +21,16 @@ proc macro_y {y orientation} {
     return [expr {[snap [expr {$y - $offset}] $grid_y] + $offset}]
 }
 
-# Outline from the synthesized area
+# Outline, fixed at RTL freeze
 #
 # Macro positions are multiples of 0.432 um in x (sites and M5 tracks) and
 # 2.16 um in y (rows and M4 tracks) from the core origin, and the core is
 # sized in the same steps.
 set grid_x 0.432
 set grid_y 2.16
-set core_margin 4.32
+if {![on_grid $core_width $grid_x] || ![on_grid $core_height $grid_y]} {
+    error "core $core_width x $core_height um is off the 0.432 x 2.16 um macro grid"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -39,18 +44,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($needed / $core_aspect)}] $grid_y]
-set core_width [snap_up [expr {$needed / $core_height}] $grid_x]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 set outline [open $report_dir/floorplan_outline.txt w]
-puts $outline [format "cells %.1f um2, macros %.1f um2, utilization target %.0f%%" \
-    $cell_area $macro_area [expr {100 * $core_utilization}]]
+puts $outline [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts $outline [format "core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% used" $core_width $core_height \
-    $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    $die_width $die_height [expr {100 * $utilization}]]
 close $outline
 puts [read [open $report_dir/floorplan_outline.txt]]
+if {$utilization > $max_utilization} {
+    error [format "cells and macros fill %.1f%% of the frozen core, more than %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

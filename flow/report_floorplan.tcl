@@ -140,7 +140,7 @@ dict for {master names} $sequential {
 
 set out [open $report_dir/floorplan_check.json w]
 puts $out "\{"
-puts $out "  \"settings\": \{\"core_utilization\": $core_utilization, \"core_aspect\": $core_aspect, \"macro_halo\": $macro_halo,"
+puts $out "  \"settings\": \{\"core_width\": $core_width, \"core_height\": $core_height, \"core_margin\": $core_margin, \"macro_halo\": $macro_halo,"
 puts $out "    \"signal_layers\": [json_string $signal_layers], \"clock_layers\": [json_string $clock_layers],"
 puts $out "    \"site_width\": [microns $placed [[[lindex [$placed getRows] 0] getSite] getWidth]],"
 puts $out "    \"row_height\": [microns $placed [[[lindex [$placed getRows] 0] getSite] getHeight]]\},"

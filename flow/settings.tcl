@@ -51,8 +51,15 @@ proc cell_libs {corner} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # Outline, keep-outs and layers
-set core_utilization 0.52
-set core_aspect 1.5
+#
+# The outline was fixed at RTL freeze (specification, Floorplan section). The
+# floorplan stops if the cells and macros fill more than max_utilization of
+# this core, because the placer's density of 0.62 must still leave room for
+# the taps, the tree and about six points of repair.
+set core_width 180.576
+set core_height 118.800
+set core_margin 4.32
+set max_utilization 0.56
 set macro_halo 2.16
 set signal_layers M2-M7
 set clock_layers M4-M7

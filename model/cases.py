@@ -501,12 +501,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     parser.add_argument("--fir-taps", type=int, default=int(os.environ.get("FIR_TAPS", 3)), choices=(3, 5, 7))
-    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--out", type=Path, help="folder of the cases (tests/cases, or tests/cases/rounding)")
     parser.add_argument("--rounding", action="store_true",
-                        help="expect round-to-nearest with saturation in the predistortion (needs --out)")
+                        help="expect round-to-nearest with saturation in the predistortion")
     args = parser.parse_args(argv)
+    if args.out is None:
+        args.out = CASES_DIR / "rounding" if args.rounding else CASES_DIR
     if args.rounding and args.out.resolve() == CASES_DIR:
-        parser.error("--rounding needs its own folder (--out), tests/cases keeps the truncation")
+        parser.error("--rounding needs its own folder, tests/cases keeps the truncation")
 
     names = args.names or list(CASES)
     total = 0

@@ -9,6 +9,10 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.03
+# Outline fixed at RTL freeze (specification, Floorplan section)
+CORE_UM = (180.576, 118.800)
+DIE_UM = (189.216, 127.440)
+OUTLINE_TOLERANCE_UM = 1e-3
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
 DPD_SETBACK_UM = (40.0, 50.0)
@@ -79,12 +83,18 @@ def check_outline(report, checks):
     problems = []
     if abs(used - UTILIZATION) > UTILIZATION_TOLERANCE:
         problems.append(f"cells and macros fill {used:.1%} of the core, target {UTILIZATION:.0%}")
-    if report["settings"]["core_utilization"] != UTILIZATION:
-        problems.append(f"flow setting core_utilization is {report['settings']['core_utilization']}")
     checks.result("utilization", problems, f"{used:.2%} at the floorplan ({stage['cell_area']:.0f} um2 cells, "
                   f"{stage['macro_area']:.0f} um2 macros, core {width:.2f} x {height:.2f} um)")
 
     problems = []
+    die = stage["die"]
+    for name, box, frozen in (("core", core, CORE_UM), ("die", die, DIE_UM)):
+        size = (box[2] - box[0], box[3] - box[1])
+        if any(abs(got - want) > OUTLINE_TOLERANCE_UM for got, want in zip(size, frozen)):
+            problems.append(f"{name} is {size[0]:.3f} x {size[1]:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    settings = report["settings"]
+    if (settings["core_width"], settings["core_height"]) != CORE_UM:
+        problems.append(f"flow settings give a core of {settings['core_width']} x {settings['core_height']} um")
     aspect = width / height
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         problems.append(f"core is {aspect:.3f}:1, target {ASPECT}:1")
@@ -92,7 +102,8 @@ def check_outline(report, checks):
         problems.append("east and west are not the short edges")
     if report["placed"]["core"] != core or report["placed"]["die"] != stage["die"]:
         problems.append("die or core changed between floorplan and placement")
-    checks.result("outline", problems, f"core {aspect:.3f}:1, east and west edges {height:.2f} um")
+    checks.result("outline", problems, f"core {width:.3f} x {height:.3f} um ({aspect:.3f}:1) in a die of "
+                  f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, east and west edges {height:.2f} um")
 
 
 def check_macros(report, checks):

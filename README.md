@@ -57,10 +57,10 @@ need a reason from a report, a review or a failing test.
 
 Not done yet: the rounding ECO on the routed database and its own sign-off
 configuration. Its RTL patch (`eco/dpd_rounding.patch`) and bench cases
-(`eco/cases`) are written: on a patched copy the dpd_lane unit test with
-`ROUNDING=1` and all 12 bench runs against `eco/cases` passed, and the frozen
+(`tests/cases/rounding`) are written: on a patched copy the dpd_lane unit test with
+`ROUNDING=1` and all 12 bench runs against `tests/cases/rounding` passed, and the frozen
 RTL fails both, as it must. CI runs the unit-test half of this
-(`tests/eco/run.sh`); the bench runs against `eco/cases` were run by hand. A trial
+(`tests/eco/run.sh`); the bench runs against `tests/cases/rounding` were run by hand. A trial
 synthesis of one patched lane needed about 28 more flops and 230 more cells,
 because truncation let synthesis drop bits 24:21 of stages 5 and 6. The hand-off views of route-4 (GDS, LEF, Liberty of each
 corner written in a session of its own, netlist, SPEF, SDC of each mode) were
