@@ -107,15 +107,18 @@ include flow/make_targets.mk
 ci:
 	scripts/ci.sh
 
-# Sign-off: every stage to GDS and the hand-off views, the sign-off command
-# with its figures recorded in runs/signoff.csv, then the project's own checks
-# of what the command does not measure. Each part runs even if an earlier one
-# fails, and the target fails if any did.
+# Sign-off: every stage to GDS and the hand-off views of the closed design
+# and of its rounding ECO, the sign-off command on both with their figures
+# recorded in runs/signoff.csv, then the project's own checks of what the
+# command does not measure. Each part runs even if an earlier one fails, and
+# the target fails if any did.
 .PHONY: signoff own-checks
-signoff: finish views
+signoff: finish views eco-finish eco-views
 	status=0; \
 	signoff run signoff/txdfe.toml -j $(THREADS) --record 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/txdfe_eco.toml -j $(THREADS) --record 2>&1 | tee $(ECO_LOG_DIR)/signoff.log || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -125,3 +128,6 @@ own-checks:
 	done; \
 	bash tests/fourstate/run.sh --selftest || status=1; \
 	exit $$status
+
+# The rounding change as an ECO on the signed-off database
+include eco/eco.mk

@@ -179,11 +179,87 @@ cycles. A one-channel transmission gives valid and idle cycles alternately,
 starting and ending with a valid one. The first valid cycle of a transmission
 carries its symbol 0 in lane 0; its last valid cycle ends with zero samples.
 Consecutive transmissions of the same bonding follow with no idle cycle unless a
-table access is waiting (see `Predistortion tables`_). Both chains are valid in
+table access is waiting (see `Outcomes`_). Both chains are valid in
 the same cycles.
 
 ``afe_obs_data`` and ``afe_obs_valid`` are sampled at every rising edge and used
 only by capture.
+
+Predistortion output
+====================
+
+Every byte of ``afe_tx_data`` in a valid cycle is one component of a
+predistortion output o = (oI, oQ). Sample *k* of chain *c* comes from lane
+l = 3c + *k*, which takes the sample x = (xI, xQ) held in the filter output
+register seven ``clk_core`` cycles earlier and the gain g = (gI, gQ) in entry
+*a* of its ``TABLE`` (the address *a* of x is defined in the specification).
+The product sums
+
+  uI = xI gI - xQ gQ,  uQ = xI gQ + xQ gI
+
+fit exactly in 25 bits signed. Two designs are delivered with the same ports,
+the frozen design signed off as route-4 and the rounding ECO made on its
+layout. They differ only in how each sum u becomes an 8-bit code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - o for uI and uQ each
+   * - frozen design (route-4)
+     - u[20:13], that is floor(u / 2\ :sup:`13`) wrapped into -128 .. 127
+   * - rounding ECO
+     - min(max(floor((u + 2\ :sup:`12`) / 2\ :sup:`13`), -128), 127), round to
+       nearest with ties up, then saturation
+
+Everything else at the ports is the same in both designs: the latency of seven
+cycles from the filter output register to the port, the packing of the
+samples, the valid cycles, the zero data in idle cycles, the registers and the
+outcome of every access. The examples below use one table entry each, and the
+reference model (``dpd`` in ``model/txdfe_model.py``, with and without its
+rounding option) gives the same codes. In lane 0 of chain 0, the first example
+appears as ``afe_tx_data[15:0]`` = 0xFF00 in the frozen design and 0x0001 with
+the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - entry a, ``TABLE`` word
+     - u
+     - frozen o
+     - ECO o
+     - case
+   * - (2, -2)
+     - 0, 0x0000800 (unity gain)
+     - (4096, -4096)
+     - (0, -1)
+     - (1, 0)
+     - a tie in each component, positive and negative
+   * - (100, -37)
+     - 1, 0xFB50708 (g = (1800, -300))
+     - (168900, -96600)
+     - (20, -12)
+     - (21, -12)
+     - complex gain, no tie
+   * - (511, 0)
+     - 31, 0x0000800 (unity gain)
+     - (1046528, 0)
+     - (127, 0)
+     - (127, 0)
+     - the ECO rounds to 128 and saturates
+   * - (300, -300)
+     - 21, 0x0001000 (g = (4096, 0))
+     - (1228800, -1228800)
+     - (-106, 106)
+     - (127, -128)
+     - gain beyond the legal range, wraps in the frozen design
+   * - (-512, -512)
+     - 63, 0x0000834 (g = (2100, 0))
+     - (-1075200, -1075200)
+     - (124, 124)
+     - (-128, -128)
+     - negative saturation
 
 Register port
 =============

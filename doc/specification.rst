@@ -218,7 +218,9 @@ Predistortion
 -------------
 
 Each of the six lanes (chain *c*, lane *k*) has its own 64-entry table. For its
-filter output x = (xI, xQ):
+filter output x = (xI, xQ), 10 bits signed, the steps below give the port
+sample o = (oI, oQ). Only the last step differs between the frozen design,
+signed off as route-4, and the rounding ECO made on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -233,16 +235,35 @@ filter output x = (xI, xQ):
      - gI = entry[13:0], gQ = entry[27:14], signed
    * - product
      - uI = xI gI - xQ gQ, uQ = xI gQ + xQ gI
-   * - output
+   * - output, frozen design
      - oI = uI[20:13], oQ = uQ[20:13]
+   * - output, rounding ECO
+     - o = min(max(floor((u + 2\ :sup:`12`) / 2\ :sup:`13`), -128), 127), for
+       uI and uQ each
 
-The output keeps bits 20 to 13 of each product sum, which truncates towards
-minus infinity and wraps. Unity gain is gI = 2,048 and gQ = 0, which gives
-o = floor(x / 4). The gain is legal where |uI| and |uQ| stay below 2\ :sup:`20`
-for every x that reaches the entry; outside that range the output wraps. The
-address spans the whole table: |x| below 91 reads entry 0, |x| of 512 reads
-entry 32, and only the corners of the 10-bit range (|x| of about 719, such as
-(511, 511) or (-512, -512)) reach entry 63, where the address saturates.
+Each sum u fits exactly in 25 bits signed, because its magnitude never exceeds
+2\ :sup:`23` (uQ reaches it with x = (-512, -512) and g = (-8192, -8192)). The
+RTL carries every product vector and both sums in 25-bit two's complement
+(bits 24:0), and the model computes u as a plain integer, so the two agree bit
+for bit.
+
+The frozen design keeps bits 20 to 13 of each sum. That is
+floor(u / 2\ :sup:`13`), truncation towards minus infinity, as long as u is at
+least -2\ :sup:`20` and below 2\ :sup:`20`. Outside that range the output wraps
+modulo 256. Unity gain is gI = 2,048 and gQ = 0, which gives o = floor(x / 4).
+A gain is legal where \|uI\| and \|uQ\| stay below 2\ :sup:`20` for every x that
+reaches its entry. The address spans the whole table: \|x\| below 91 reads
+entry 0, \|x\| of 512 reads entry 32, and only the corners of the 10-bit range
+(\|x\| of about 719, such as (511, 511) or (-512, -512)) reach entry 63, where
+the address saturates.
+
+The rounding ECO adds 2\ :sup:`12` before the same cut, which rounds to the
+nearest code with ties going up, and then saturates to 8 bits instead of
+wrapping. Wherever the frozen design does not wrap, the ECO's output equals
+the frozen output or is one code above it. Saturation acts from u = 1,044,480
+(127.5 x 2\ :sup:`13`) up and below u = -1,052,672 (-128.5 x 2\ :sup:`13`), so
+a gain beyond the legal range clips rather than wraps. Worked examples of both
+designs are in the interface document.
 
 .. list-table:: Predistortion pipeline
    :header-rows: 1
@@ -262,29 +283,33 @@ entry 32, and only the corners of the 10-bit range (|x| of about 719, such as
        two and negate selects
    * - 5
      - four 10 x 14 products formed from the registered selects, each left
-       in carry-save form (a sum and a carry vector)
+       in carry-save form (a sum and a carry vector). In the ECO the ii and
+       iq products also take the rounding half.
    * - 6
-     - products summed, complex sum register
+     - products summed, complex sum register (25 bits each)
    * - 7
-     - truncation, port register on ``afe_tx_data``
+     - frozen design: bits 20:13 to the port register on ``afe_tx_data``.
+       ECO: saturation from bits 24:13, then the same port register.
 
 A sample therefore reaches the AFE port seven cycles after it was in the filter
-output register, against the specification's bound of eight. A 10 x 14 multiply
-with its final carry-propagate add takes about 700 ps at the slow corner, which
-leaves no room in one stage, so each product crosses the stage 5 register as a
-sum and a carry vector and stage 6 does the compression, the carry-propagate
-adds and the complex sum. The stages run every cycle,
-with the sample's valid bit alongside, and the port register holds zero when its
+output register, against the specification's bound of eight, in both designs.
+A 10 x 14 multiply with its final carry-propagate add takes about 700 ps at the
+slow corner, which leaves no room in one stage, so each product crosses the
+stage 5 register as a sum and a carry vector and stage 6 does the compression,
+the carry-propagate adds and the complex sum. The stages run every cycle, with
+the sample's valid bit alongside, and the port register holds zero when its
 valid bit is low.
 
-The rounding change, to be made as an ECO on the signed-off layout, replaces
-the truncation by o = min(max(floor((u + 2\ :sup:`12`) / 2\ :sup:`13`), -128), 127)
-for uI and uQ each: round to nearest with ties up, then saturate to 8 bits. The
-rounding half enters through a free bit of the stage 5 constant row of the ii
-and iq products, so that each sum takes it once with no new logic level, and
-stage 7 saturates from bits 24:13 of the stage 6 sums. The latency stays seven
-cycles. ``eco/dpd_rounding.patch`` holds the change, and ``tests/cases/rounding`` the bench
-cases that the model writes for it (``model/cases.py --rounding``).
+The rounding ECO is made on the signed-off layout of route-4 and touches only
+stages 5 to 7 of each lane. Bit 12 of the stage 5 constant row is free, so the
+rounding half goes in there for the ii and iq products, and each complex sum
+takes it exactly once without an extra adder row. Stage 7 then finds
+floor((u + 2\ :sup:`12`) / 2\ :sup:`13`) in bits 24:13 of the stage 6 sum and
+saturates when bits 24:20 are not all equal. Because the frozen design uses
+only bits 20:13, synthesis dropped bits 24:21 of its stage 5 and 6 registers,
+and the ECO adds them back. ``eco/dpd_rounding.patch`` holds the RTL change, and
+``tests/cases/rounding`` the bench cases that the model writes for it
+(``model/cases.py --rounding``).
 
 Capture
 -------

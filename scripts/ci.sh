@@ -34,6 +34,13 @@ done
 step fourstate bash tests/fourstate/run.sh --selftest
 step eco-unit bash tests/eco/run.sh
 
+# Rounding change, top-level bench
+step eco-rtl make eco-rtl
+step eco-signoff signoff run signoff/txdfe_eco.toml --only lock,design,bench \
+    -j "$threads" --out "$out/signoff-eco"
+step eco-frozen-bench python3 tests/eco/frozen_bench.py --selftest
+step eco-fourstate env DESIGN=eco/design.json bash tests/fourstate/run.sh --selftest
+
 # Sign-off's function checks on the RTL
 step signoff-function signoff run signoff/txdfe.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out "$out/signoff-function"

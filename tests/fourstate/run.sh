@@ -3,15 +3,18 @@
 #   run.sh               expects FOURSTATE PASS
 #   run.sh --skip-reset  leaves both resets high, which must fail
 #   run.sh --selftest    runs both and passes only if the second one fails
+# DESIGN names another design description (the ECO's patched RTL).
 set -eu
 
 cd "$(dirname "$0")/../.."
-build=build/bench/fourstate
+design=${DESIGN:-design.json}
+build=build/bench/fourstate/$(basename "$(dirname "$design")")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
-# RTL as design.json lists it, our memory models, and the kit's cell models
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL as the design description lists it, our memory models, and the kit's
+# cell models
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 libraries=""
 for file in "$cells"/asap7sc7p5t_*.v; do
     libraries="$libraries -l $file"

@@ -1,0 +1,373 @@
+# Rounding ECO, step 1: the functional patch on the signed-off database
+#
+# No tool computes a functional patch, so the changed RTL is synthesized with
+# the frozen settings and, in each predistortion lane, the fan-in cones of the
+# registers of stages 5 to 7 are copied from that netlist into the signed-off
+# database. Registers keep their names in both netlists, which ties the cones
+# to the database: a cone starts at the D pins of the lane's stage 5 to 7
+# registers and stops at any register or SRAM output. The old cones are then
+# dead and are swept. Fillers are taken out here and put back at the end.
+source flow/settings.tcl
+set_thread_count $threads
+source $platform_dir/liberty_suppressions.tcl
+set start_dir $::env(START_DIR)
+
+# Registers of stages 5 to 7: every register of the lane but those of the
+# power, address and Booth stages, the table path and the valid pipeline
+set kept_registers {booth_* memory_* sample_* square_* table_* valid_* u_table.*}
+set lanes {}
+foreach chain {0 1} {
+    foreach lane {0 1 2} {
+        lappend lanes u_dpd${chain}_$lane
+    }
+}
+proc changed_register {name} {
+    global kept_registers
+    if {![regexp {^(u_dpd[01]_[0-2])\.(.*)$} $name -> lane local]} {
+        return ""
+    }
+    foreach pattern $kept_registers {
+        if {[string match $pattern $local]} {
+            return ""
+        }
+    }
+    return $lane
+}
+
+# Cones in the changed netlist
+foreach lib [concat [cell_libs $time_corner] $macro_libs] {
+    read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_verilog $build_dir/1_synth.v
+link_design $design_top
+set synth_block [ord::get_db_block]
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
+}
+
+# For each lane: its registers (name, master, pins and nets), the cone cells
+# (name, master, pins and nets) and, for each net that enters a cone, the
+# register or SRAM pin that drives it.
+set registers [dict create]
+set cells [dict create]
+set sources [dict create]
+foreach inst [$synth_block getInsts] {
+    set lane [changed_register [$inst getName]]
+    if {$lane eq "" || ![is_register $inst]} continue
+    set pins {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+            lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
+        }
+    }
+    dict set registers $lane [$inst getName] [list [[$inst getMaster] getName] $pins]
+    set queue [list [[$inst findITerm D] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                dict set sources $lane [$net getName] [list port [[lindex [$net getBTerms] 0] getName]]
+                continue
+            }
+            error "net [$net getName] in the cone of [$inst getName] has no driver"
+        }
+        set cell [$driver getInst]
+        if {[is_register $cell]} {
+            dict set sources $lane [$net getName] [list pin [$cell getName] [[$driver getMTerm] getName]]
+            continue
+        }
+        if {[dict exists $cells $lane [$cell getName]]} continue
+        set pins {}
+        foreach term [$cell getITerms] {
+            if {[$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
+            lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
+            if {[$term isInputSignal]} {
+                lappend queue [$term getNet]
+            }
+        }
+        dict set cells $lane [$cell getName] [list [[$cell getMaster] getName] $pins]
+    }
+}
+foreach lane $lanes {
+    puts [format "%s: %d registers of stages 5 to 7, %d cone cells, %d nets into the cones" $lane \
+        [dict size [dict get $registers $lane]] [dict size [dict get $cells $lane]] [dict size [dict get $sources $lane]]]
+}
+
+# The signed-off database
+set db [odb::dbDatabase_create]
+odb::read_db $db $start_dir/6_final.odb
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [$block findNet scan_en]
+set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+set removed_fill 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts "Removed $removed_fill fillers"
+
+# New names for the copied cells and nets, in the lane's own name space
+proc eco_name {lane name} {
+    regsub "^[string map {. \\.} $lane]\\." $name "" local
+    regsub -all {[\\\[\]$]} $local "" local
+    regsub -all {[^A-Za-z0-9_]} $local "_" local
+    return "$lane.eco[string trimleft $local _]"
+}
+
+# The lane's nets: a cone's internal net is created once, a net that enters
+# it is the database's net on the same register or SRAM pin.
+proc lane_net {lane name} {
+    global block sources net_map
+    if {[dict exists $net_map $name]} {
+        return [dict get $net_map $name]
+    }
+    if {[dict exists $sources $lane $name]} {
+        set source [dict get $sources $lane $name]
+        if {[lindex $source 0] eq "port"} {
+            set net [[$block findBTerm [lindex $source 1]] getNet]
+        } else {
+            lassign $source kind inst_name pin
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "$inst_name, which drives $name in $lane, is not in the database"
+            }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [eco_name $lane $name]]
+                [$inst findITerm $pin] connect $net
+            }
+        }
+    } else {
+        set net [odb::dbNet_create $block [eco_name $lane $name]]
+    }
+    dict set net_map $name $net
+    return $net
+}
+
+# Scan: new flops join their lane's chain just ahead of the old flop with the
+# nearest bit of the same register, and the chain reports are rewritten.
+proc read_scan_order {file_name} {
+    set order [dict create]
+    set input [open $file_name]
+    while {[gets $input line] >= 0} {
+        set fields [split $line " "]
+        dict lappend order [lindex $fields 0] [join [lrange $fields 1 end] " "]
+    }
+    close $input
+    return $order
+}
+set scan_order [read_scan_order $start_dir/reports/scan_order.txt]
+proc chain_of {name} {
+    global scan_order
+    dict for {chain names} $scan_order {
+        set index [lsearch -exact $names $name]
+        if {$index >= 0} {
+            return [list $chain $index]
+        }
+    }
+    error "$name is on no scan chain"
+}
+
+# Oldest neighbour of a new register: the same register's nearest bit that the
+# database holds
+proc neighbour {name} {
+    global block
+    if {![regexp {^(.*)\\\[([0-9]+)\\\](.*)$} $name -> base bit tail]} {
+        error "$name is not a bit of a register"
+    }
+    for {set other [expr {$bit - 1}]} {$other >= 0} {incr other -1} {
+        set inst [$block findInst "$base\\\[$other\\\]$tail"]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "no older bit of $name in the database"
+}
+
+set changes [open $report_dir/eco_patch.txt w]
+set net_map [dict create]
+set added_registers {}
+set rewired 0
+set copied 0
+foreach lane $lanes {
+    set net_map [dict create]
+
+    # A register that the database holds keeps its output nets, which may
+    # also feed logic outside the cones.
+    dict for {name entry} [dict get $registers $lane] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach {pin net_name} [lindex $entry 1] {
+            if {[[$inst findITerm $pin] isOutputSignal] && [[$inst findITerm $pin] getNet] ne "NULL"} {
+                dict set net_map $net_name [[$inst findITerm $pin] getNet]
+            }
+        }
+    }
+
+    # Registers
+    set new_flops {}
+    dict for {name entry} [dict get $registers $lane] {
+        lassign $entry master pins
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            regexp {^([A-Za-z]+x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind flavour
+            set twin [$db findMaster [dict get $twins $kind]_$flavour]
+            set old [neighbour $name]
+            set inst [odb::dbInst_create $block $twin $name]
+            [$inst findITerm CLK] connect [[$old findITerm CLK] getNet]
+            [$inst findITerm SE] connect $scan_enable
+            lappend new_flops $name [$old getName]
+            lappend added_registers $name
+            puts $changes "added register $name ([$twin getName]) beside [$old getName]"
+        }
+        foreach {pin net_name} $pins {
+            if {$pin eq "CLK"} continue
+            set term [$inst findITerm $pin]
+            set net [lane_net $lane $net_name]
+            if {[$term getNet] ne $net} {
+                $term disconnect
+                $term connect $net
+            }
+        }
+        incr rewired
+    }
+
+    # Cone cells
+    dict for {name entry} [dict get $cells $lane] {
+        lassign $entry master pins
+        set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name $lane $name]]
+        foreach {pin net_name} $pins {
+            [$inst findITerm $pin] connect [lane_net $lane $net_name]
+        }
+        incr copied
+    }
+
+    # Scan links of the new flops
+    foreach {name old_name} $new_flops {
+        lassign [chain_of $old_name] chain index
+        set old [$block findInst $old_name]
+        set new [$block findInst $name]
+        set link [[$old findITerm SI] getNet]
+        [$old findITerm SI] disconnect
+        [$new findITerm SI] connect $link
+        [$old findITerm SI] connect [[$new findITerm QN] getNet]
+        dict set scan_order $chain [linsert [dict get $scan_order $chain] $index $name]
+    }
+}
+
+# Sweep
+#
+# Every cell whose outputs drive nothing is dead, and taking it out can leave
+# its drivers dead in turn. Clock cells, taps and SRAMs are left alone.
+proc drives_nothing {inst} {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc on_clock {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match clk* [$inst getName]]
+}
+set swept 0
+set swept_cells {}
+set candidates {}
+foreach inst [$block getInsts] {
+    lappend candidates [$inst getName]
+}
+while {[llength $candidates]} {
+    set next {}
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        if {[on_clock $inst] || ![drives_nothing $inst]} continue
+        set inputs {}
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [$term getNet]
+            }
+        }
+        puts $changes "removed $name ([$master getName])"
+        lappend swept_cells $name
+        odb::dbInst_destroy $inst
+        incr swept
+        foreach net $inputs {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend next [[$driver getInst] getName]
+            }
+        }
+    }
+    set candidates [lsort -unique $next]
+}
+set empty 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr empty
+    }
+}
+close $changes
+puts "Rewired $rewired registers, added [llength $added_registers] of them, copied $copied cone cells, swept $swept dead cells and $empty empty nets"
+
+# The frozen table of the ECO's sign-off excepts the changed registers, which
+# may be resized, moved or added, and names each swept cell.
+set list [open $report_dir/frozen_except.toml w]
+puts $list "# Cells of the rounding change in the six predistortion lanes, for the \[frozen\]"
+puts $list "# table of signoff/txdfe_eco.toml. Written by eco/patch.tcl and copied here by"
+puts $list "# make eco-except; make eco-signoff fails if the two differ."
+puts $list "\[frozen\]"
+puts $list "except = \["
+foreach pattern {??_carry_5* ??_sum_5* imaginary_level_1* sum_?_6* port_?*} {
+    puts $list "    \"u_dpd?_?.$pattern\","
+}
+foreach name [lsort -dictionary $swept_cells] {
+    puts $list "    \"[string map {\\ {}} $name]\","
+}
+puts $list "\]"
+close $list
+
+# Chain reports for the scan simulation of the changed netlist
+set report [open $report_dir/scan_order.txt w]
+dict for {chain names} $scan_order {
+    foreach name $names {
+        puts $report "$chain $name"
+    }
+}
+close $report
+set input [open $start_dir/reports/scan_chains.txt]
+set header [gets $input]
+close $input
+set report [open $report_dir/scan_chains.txt w]
+puts $report $header
+dict for {chain names} $scan_order {
+    set length [llength $names]
+    puts $report [format "%-5d %-8s %6d  %-9s  %-40s  %s" $chain \
+        [expr {$chain == [dict size $scan_order] - 1 ? "clk_ctl" : "clk_core"}] $length \
+        [expr {$length % 2 ? "yes" : "no"}] [lindex $names 0] [lindex $names end]]
+}
+close $report
+
+odb::write_db $db $build_dir/eco_patch.odb
