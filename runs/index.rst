@@ -100,3 +100,12 @@ is not judged. Area is standard-cell area without macros.
      - 0
      - 0
      - 55,499 / 7,481
+   * - `route-5 <route-5.rst>`_
+     - df360b3
+     - GDS, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 55,499 / 7,481
