@@ -5,8 +5,9 @@
 # registers of stages 5 to 7 are copied from that netlist into the signed-off
 # database. Registers keep their names in both netlists, which ties the cones
 # to the database: a cone starts at the D pins of the lane's stage 5 to 7
-# registers and stops at any register or SRAM output. The old cones are then
-# dead and are swept. Fillers are taken out here and put back at the end.
+# registers and stops at any register or SRAM output and at the lane's edge,
+# where a cell of another unit (the reset synchronizer's test bypass) drives
+# it. The old cones are then dead and are swept. Fillers are taken out here and put back at the end.
 source flow/settings.tcl
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
@@ -79,7 +80,7 @@ foreach inst [$synth_block getInsts] {
             error "net [$net getName] in the cone of [$inst getName] has no driver"
         }
         set cell [$driver getInst]
-        if {[is_register $cell]} {
+        if {[is_register $cell] || ![string match $lane.* [$cell getName]]} {
             dict set sources $lane [$net getName] [list pin [$cell getName] [[$driver getMTerm] getName]]
             continue
         }
@@ -332,16 +333,22 @@ foreach net [$block getNets] {
 close $changes
 puts "Rewired $rewired registers, added [llength $added_registers] of them, copied $copied cone cells, swept $swept dead cells and $empty empty nets"
 
-# The frozen table of the ECO's sign-off excepts the changed registers, which
-# may be resized, moved or added, and names each swept cell.
+# The frozen table of the ECO's sign-off names the registers that gain new
+# bits, which join the clock tree, and each swept cell. Its patterns may hold
+# only '*', so a register's bits are matched by its name and a '*'.
 set list [open $report_dir/frozen_except.toml w]
 puts $list "# Cells of the rounding change in the six predistortion lanes, for the \[frozen\]"
 puts $list "# table of signoff/txdfe_eco.toml. Written by eco/patch.tcl and copied here by"
 puts $list "# make eco-except; make eco-signoff fails if the two differ."
 puts $list "\[frozen\]"
 puts $list "except = \["
-foreach pattern {??_carry_5* ??_sum_5* imaginary_level_1* sum_?_6* port_?*} {
-    puts $list "    \"u_dpd?_?.$pattern\","
+set patterns {}
+foreach name $added_registers {
+    regexp {^([^\\\[]*)} $name -> base
+    dict set patterns "$base*" 1
+}
+foreach pattern [lsort -dictionary [dict keys $patterns]] {
+    puts $list "    \"$pattern\","
 }
 foreach name [lsort -dictionary $swept_cells] {
     puts $list "    \"[string map {\\ {}} $name]\","

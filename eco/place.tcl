@@ -61,24 +61,21 @@ proc report_stages {file_name} {
 
 # Lock the signed-off cells
 #
-# The stage 5 to 7 registers are the change's own and may be resized and
-# moved. Every other cell of the signed-off database stays where it is, and
-# is kept from repair together with the nets that reach no new cell, since
-# estimated wires would only move slack that the routed design has already
-# met.
-proc changed_register {name} {
-    return [regexp {^u_dpd[01]_[0-2]\.(.*_5|sum_[iq]_6|port_[iq]|imaginary_level_1)\\\[} $name]
-}
+# Every cell of the signed-off database stays where it is, the stage 5 to 7
+# registers too, and is kept from repair together with the nets that reach no
+# new cell, since estimated wires would only move slack that the routed
+# design has already met.
 set block [ord::get_db_block]
 set locked {}
+set held_cells {}
 set movable 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr movable
         continue
     }
-    if {[changed_register [$inst getName]]} continue
     $inst setDoNotTouch 1
+    lappend held_cells [$inst getName]
     if {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
         lappend locked [$inst getName]
@@ -127,9 +124,10 @@ report_corners $report_dir/eco_repaired_slack.txt
 report_stages $report_dir/eco_repaired_stages.txt
 
 foreach name $locked {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 0
+    [$block findInst $name] setPlacementStatus PLACED
+}
+foreach name $held_cells {
+    [$block findInst $name] setDoNotTouch 0
 }
 foreach name $held_nets {
     [$block findNet $name] setDoNotTouch 0
