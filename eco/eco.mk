@@ -19,7 +19,7 @@ ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/txdfe_$(corner).li
 	$(ECO_VIEW_DIR)/txdfe.lef $(ECO_VIEW_DIR)/txdfe.v $(ECO_VIEW_DIR)/txdfe.spef $(ECO_VIEW_DIR)/txdfe.gds
 
 .PHONY: eco eco-rtl eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-signoff \
-	eco-own-checks eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-changes eco-except eco-frozen-except
+	eco-own-checks eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-changes eco-except eco-frozen-except
 
 $(ECO_DIR)/synth.hash: FORCE
 	@$(call hash_inputs,$(RTL_FILES) $(ECO_PATCH) flow/settings.tcl flow/synth.tcl,FIR_TAPS=$(FIR_TAPS))
@@ -106,7 +106,7 @@ eco-signoff: eco-finish eco-views
 
 eco-own-checks:
 	status=0; \
-	for check in eco-frozen-except eco-changes eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate; do \
+	for check in eco-frozen-except eco-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -116,6 +116,11 @@ eco-own-checks:
 eco-changes: $(ECO_DIR)/6_final.odb
 	START_DB=$(BUILD_DIR)/6_final.odb ECO_DB=$< CHANGE_REPORT=$(ECO_REPORT_DIR)/eco_changes.txt \
 		$(OPENROAD) eco/report_changes.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_changes.log
+
+# Setup slack of predistortion stages 5 to 7 after the change, at SS on the
+# ECO's routed layout: each must be positive
+eco-dpd-slack: $(ECO_DIR)/6_final.odb
+	$(ECO_ENV) DPD_NEEDED=0 $(OPENROAD) flow/report_dpd_slack.tcl 2>&1 | tee $(ECO_LOG_DIR)/dpd_slack.log
 
 # Vt mix, filter-to-port latency and port-register clock arrivals of the ECO
 $(ECO_TARGET_DIR)/final_%.json: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef flow/report_targets.tcl

@@ -128,8 +128,76 @@ proc eco_name {lane name} {
 
 # The lane's nets: a cone's internal net is created once, a net that enters
 # it is the database's net on the same register or SRAM pin.
+# A net from outside the lane (the core reset) is first joined as it is, and
+# noted. After the sweep, the new cells' loads on it move behind a buffer of
+# the lane's own, so that repair can buffer them without touching the locked
+# cells of that net. Doing it after the sweep leaves the swept cells the same
+# as without the buffer. The buffer taps the net's buffer tree where a driver
+# stands nearest the lane's port registers, because the root already spans
+# the die.
+proc edge_buffer {lane net new_cells} {
+    global block db
+    set x 0
+    set y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $lane.port_* [$inst getName]]} {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+            incr count
+        }
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+
+    set tap $net
+    set nearest ""
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue candidate]
+        set driver [$candidate getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set tap $candidate
+            }
+        }
+        foreach term [$candidate getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [$inst isPlaced] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[dict exists $new_cells [[$term getInst] getName]]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $loads] == 0} {
+        return ""
+    }
+    set name $lane.eco_edge_[string map {. _} [$net getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $output
+    foreach term $loads {
+        $term disconnect
+        $term connect $output
+    }
+    puts [format "%s taps %s at %.1f um from its port registers and drives %d new loads" \
+        $name [$tap getName] [expr {$nearest / 1000.0}] [llength $loads]]
+    return $name
+}
+
 proc lane_net {lane name} {
-    global block sources net_map
+    global block sources net_map outside_nets
     if {[dict exists $net_map $name]} {
         return [dict get $net_map $name]
     }
@@ -147,6 +215,8 @@ proc lane_net {lane name} {
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block [eco_name $lane $name]]
                 [$inst findITerm $pin] connect $net
+            } elseif {![string match $lane.* $inst_name]} {
+                dict set outside_nets $lane [$net getName] 1
             }
         }
     } else {
@@ -198,6 +268,8 @@ proc neighbour {name} {
 
 set changes [open $report_dir/eco_patch.txt w]
 set net_map [dict create]
+set outside_nets [dict create]
+set new_cells [dict create]
 set added_registers {}
 set rewired 0
 set copied 0
@@ -226,6 +298,7 @@ foreach lane $lanes {
             set twin [$db findMaster [dict get $twins $kind]_$flavour]
             set old [neighbour $name]
             set inst [odb::dbInst_create $block $twin $name]
+            dict set new_cells $lane $name 1
             [$inst findITerm CLK] connect [[$old findITerm CLK] getNet]
             [$inst findITerm SE] connect $scan_enable
             lappend new_flops $name [$old getName]
@@ -248,6 +321,7 @@ foreach lane $lanes {
     dict for {name entry} [dict get $cells $lane] {
         lassign $entry master pins
         set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name $lane $name]]
+        dict set new_cells $lane [$inst getName] 1
         foreach {pin net_name} $pins {
             [$inst findITerm $pin] connect [lane_net $lane $net_name]
         }
@@ -330,6 +404,16 @@ foreach net [$block getNets] {
         incr empty
     }
 }
+# Edge buffers, after the sweep
+dict for {lane nets} $outside_nets {
+    foreach net_name [lsort [dict keys $nets]] {
+        set name [edge_buffer $lane [$block findNet $net_name] [dict get $new_cells $lane]]
+        if {$name ne ""} {
+            puts $changes "added edge buffer $name on $net_name"
+        }
+    }
+}
+
 close $changes
 puts "Rewired $rewired registers, added [llength $added_registers] of them, copied $copied cone cells, swept $swept dead cells and $empty empty nets"
 

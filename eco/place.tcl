@@ -108,7 +108,9 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_stages $report_dir/eco_placed_stages.txt
 
 # Repair at both corners; the new cells and buffers may move, the rest stays
-repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "design repair stopped: $message"
+}
 repair_timing -setup -repair_tns 100
 # Hold is repaired with 10 ps in hand, half the closed flow's margin, because
 # most paths into the changed registers are long. The resizer can refuse a

@@ -1,5 +1,6 @@
 # Setup slack of the predistortion stages at SS on the final layout, against
-# the 250 ps that the rounding change needs on stages 5 to 7
+# the 250 ps that the rounding change needs on stages 5 to 7 (DPD_NEEDED
+# overrides it: the rounding ECO's own database needs only positive slack)
 source flow/settings.tcl
 foreach lib [concat [cell_libs SS] $macro_libs] {
     read_liberty $lib
@@ -9,7 +10,7 @@ read_sdc constraints/func.sdc
 read_spef $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
 
-set needed 250.0
+set needed [expr {[info exists ::env(DPD_NEEDED)] ? double($::env(DPD_NEEDED)) : 250.0}]
 set short 0
 
 # Stage 7 is timed from the stage 6 registers. The reset also reaches the
