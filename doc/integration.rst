@@ -5,7 +5,8 @@ Integration notes
 ``txdfe`` is one flat hard block in ASAP7, with a die of 189.216 x 127.440 um
 and 14 SRAM macros. It is handed off in two versions with the same outline,
 pins, macro placement and port budgets. The frozen design was signed off as
-route-4. The rounding ECO is made on that layout and changes only how the
+route-4, and again with the same layout as release-1, the release 1.0 run that
+also signed off the rounding ECO. The ECO is made on that layout and changes only how the
 predistortion output is rounded, as the *TX digital front end: interface*
 document describes.
 
@@ -68,7 +69,10 @@ of these files is committed.
 
 The timing models are written from a copy of the functional SDC without its
 input driving cell, because ``write_timing_model`` would otherwise count the
-clock port's driver into every arc.
+clock port's driver into every arc. Each corner's model is written in an
+OpenROAD session of its own with only that corner's libraries loaded
+(``flow/views.tcl`` with ``VIEW`` = SS, TT or FF), so that the FF model carries
+the fast clock-to-output delays and no slow ones.
 
 Port budgets
 ============

@@ -198,8 +198,8 @@ The product sums
   uI = xI gI - xQ gQ,  uQ = xI gQ + xQ gI
 
 fit exactly in 25 bits signed. Two designs are delivered with the same ports,
-the frozen design signed off as route-4 and the rounding ECO made on its
-layout. They differ only in how each sum u becomes an 8-bit code:
+the frozen design signed off as route-4 (and again, with the same layout, as
+release-1) and the rounding ECO made on that layout. They differ only in how each sum u becomes an 8-bit code:
 
 .. list-table::
    :header-rows: 1

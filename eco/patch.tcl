@@ -184,7 +184,9 @@ proc edge_buffer {lane net new_cells} {
     }
     set name $lane.eco_edge_[string map {. _} [$net getName]]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block $name]
+    # The net takes another name than the buffer, since a netlist cannot give
+    # a cell and a wire the same name
+    set output [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $output
     foreach term $loads {

@@ -102,11 +102,10 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held by case analysis in each mode; they change only between test phases, with the clocks stopped"
 
-# Power: the bench's workload gives the activity. The chip feeds each rail on
+# Power: each configuration names the bench run whose activity counts. The chip feeds each rail on
 # its M9 straps where they cross the same rail's M8 straps, every 24 um, as
 # the integration notes state; flow/ir_estimate.tcl writes this list.
 [power]
-workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 sources.VDD = [

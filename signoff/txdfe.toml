@@ -8,3 +8,8 @@ patience = 3
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
+
+# The bench run whose activity gives the power and IR figures; the rest of
+# [power] is shared
+[power]
+workload = "test=workload"

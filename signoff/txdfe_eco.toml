@@ -15,3 +15,7 @@ gds = "build/eco/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the rounding change replaces the logic of stages 5 to 7 in each of the six predistortion lanes: the old cones are swept and the stage 5 to 7 registers may be resized, moved or added; signoff/txdfe_eco.except.toml names them"
+
+# The ECO's bench runs carry the rounding cases in their names
+[power]
+workload = "test=workload,cases=rounding"
