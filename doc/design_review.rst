@@ -124,8 +124,9 @@ are named by their ``+test=`` case; flow runs by their stage and report.
        specification states the legal gain range and that truncation wraps.
      - slack of stages 5 to 7 in route-4: +253 ps on stage 5, **miss** of
        22 ps on stage 6 (+228 ps), +609 ps on stage 7 from stage 6, against
-       the 250 ps kept for the change (+63, +115 and +132 ps in route-2); the
-       rounding change itself is not made yet
+       the 250 ps kept for the change (+63, +115 and +132 ps in route-2). The
+       change made as an ECO (eco-2) left +191, +90 and +483 ps, and its
+       sign-off passed
    * - R15
      - One-channel pacing left a sample in the port register through the
        idle cycle, or fed the idle cycle into the FIR as a sample.

@@ -5,8 +5,8 @@ Integration notes
 ``txdfe`` is one flat hard block in ASAP7, with a die of 189.216 x 127.440 um
 and 14 SRAM macros. It is handed off in two versions with the same outline,
 pins, macro placement and port budgets. The frozen design was signed off as
-route-4, and again with the same layout as release-1, the release 1.0 run that
-also signed off the rounding ECO. The ECO is made on that layout and changes only how the
+route-4, and again with the same layout as route-5. The rounding ECO, signed
+off as eco-2, is made on that layout and changes only how the
 predistortion output is rounded, as the *TX digital front end: interface*
 document describes.
 
@@ -72,7 +72,9 @@ input driving cell, because ``write_timing_model`` would otherwise count the
 clock port's driver into every arc. Each corner's model is written in an
 OpenROAD session of its own with only that corner's libraries loaded
 (``flow/views.tcl`` with ``VIEW`` = SS, TT or FF), so that the FF model carries
-the fast clock-to-output delays and no slow ones.
+the fast clock-to-output delays and no slow ones. In eco-2's models the rise
+delay from ``clk_core`` to ``afe_tx_data[0]`` at the smallest load of
+its table is 406 ps at SS, 298 ps at TT and 236 ps at FF.
 
 Port budgets
 ============
@@ -88,7 +90,12 @@ route-4's sign-off timing, with the SPEF, 5% OCV and the 25 ps and 8 ps
 uncertainties. They are taken in functional mode, and in shift mode for the
 scan ports. Every port path meets its budget. The tightest is the setup of an
 observation input at SS, which takes the AFE's 554 ps and then six hold
-buffers that the FF corner needs. The ECO column is filled from the ECO's own sign-off.
+buffers that the FF corner needs. The ECO column is eco-2's sign-off timing
+(``runs/eco.rst``), setup / hold in ps. Every figure in the table is read from
+a sign-off run's timing by ``scripts/port_slack.py``, which gives route-4's
+columns again on the frozen database rebuilt for the ECO. The ECO moved no cell
+outside the lanes, but its routing rerouted 1,768 existing nets, and the
+observation inputs lost 1.4 ps of setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -98,37 +105,37 @@ buffers that the FF corner needs. The ECO column is filled from the ECO's own si
      - outside budget
      - route-4 at SS, setup / hold (ps)
      - route-4 at FF, setup / hold (ps)
-     - rounding ECO at SS and FF
+     - rounding ECO (eco-2), setup / hold (ps)
    * - ``enc*``, ``desc*`` (inputs and ready outputs)
      - clk_core
      - 384 ps (45%)
      - +45.2 / +71.1
      - +230.2 / +23.1
-     - ECO-FIGURE
+     - SS +43.8 / +72.4, FF +231.2 / +23.4
    * - ``afe_obs_*`` (inputs)
      - clk_core
      - 554 ps (65%)
      - +18.1 / +84.3
      - +158.0 / +24.4
-     - ECO-FIGURE
+     - SS +16.7 / +85.5, FF +156.9 / +24.7
    * - ``afe_tx_*`` (outputs)
      - clk_core
      - 554 ps (65%)
      - +89.9 / +105.6
      - +182.0 / +49.6
-     - ECO-FIGURE
+     - SS +93.0 / +106.7, FF +183.0 / +51.3
    * - ``reg_*`` (inputs and outputs)
      - clk_ctl
      - 2.0 ns
      - +1,695.1 / +48.1
      - +1,826.1 / +15.1
-     - ECO-FIGURE
+     - SS +1,694.8 / +47.7, FF +1,826.6 / +15.6
    * - ``scan_in``, ``scan_out`` (shift mode, 10 ns)
      - both
      - 4.0 ns
      - +5,722.0 / +61.6
      - +5,856.4 / +22.3
-     - ECO-FIGURE
+     - SS +5,720.5 / +63.0, FF +5,855.3 / +22.1
 
 The resets have no budget. Each is bounded by a maximum delay of 852 ps from
 its pin to its synchroniser, or 10 ns in shift mode, where it reaches the logic
@@ -155,7 +162,9 @@ memories' estimated power, about 106 mW or 4.9 W/mm² of core in all. It gave
 1.22% and 1.43% with these feed points and 2.26% and 2.46% with feed points
 48 um apart. On an earlier grid, points on the M9 straps 6 um away from the M8
 crossings raised the estimate from 2.7% to 3.6% on VDD and from 2.8% to 5.8% on
-VSS, because the thin M9 strap then carries the current sideways. The 3% limit
+VSS, because the thin M9 strap then carries the current sideways. The rounding
+ECO (eco-2), with the same feed points and 105.6 mW of workload power at TT
+(estimate), gave 1.88% on VDD and 1.72% on VSS (estimates). The 3% limit
 is the block's share. The chip's grid above M9 adds its own drop, and the
 chip's budget must allow for both.
 

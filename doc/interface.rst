@@ -199,7 +199,7 @@ The product sums
 
 fit exactly in 25 bits signed. Two designs are delivered with the same ports,
 the frozen design signed off as route-4 (and again, with the same layout, as
-release-1) and the rounding ECO made on that layout. They differ only in how each sum u becomes an 8-bit code:
+route-5) and the rounding ECO made on that layout. They differ only in how each sum u becomes an 8-bit code:
 
 .. list-table::
    :header-rows: 1

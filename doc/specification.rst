@@ -220,7 +220,7 @@ Predistortion
 Each of the six lanes (chain *c*, lane *k*) has its own 64-entry table. For its
 filter output x = (xI, xQ), 10 bits signed, the steps below give the port
 sample o = (oI, oQ). Only the last step differs between the frozen design,
-signed off as route-4 and, with the same layout, as release-1, and the
+signed off as route-4 and, with the same layout, as route-5, and the
 rounding ECO made on that layout.
 
 .. list-table::
@@ -302,7 +302,7 @@ the sample's valid bit alongside, and the port register holds zero when its
 valid bit is low.
 
 The rounding ECO is made on the signed-off layout of the frozen design (route-4,
-rebuilt identically in route-5 and release-1) and touches only
+rebuilt identically in route-5) and touches only
 stages 5 to 7 of each lane. Bit 12 of the stage 5 constant row is free, so the
 rounding half goes in there for the ii and iq products, and each complex sum
 takes it exactly once without an extra adder row. Stage 7 then finds

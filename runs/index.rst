@@ -109,3 +109,21 @@ is not judged. Area is standard-cell area without macros.
      - 0
      - 0
      - 55,499 / 7,481
+   * - `eco-1 <eco.rst>`_, rounding ECO on route-5's database
+     - 942f24b
+     - GDS, sign-off failed (names, workload)
+     - +16.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     -
+   * - `eco-2 <eco.rst>`_, rounding ECO on route-5's database
+     - be3ee2c
+     - GDS, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 57,180 without taps / 7,687

@@ -12,60 +12,91 @@ that the requirements accept) whose synthesized size comes nearest the planned
 
 ![routed layout of route-4](runs/final.png)
 
+Two designs are handed off with the same outline, pins, macro placement and
+port budgets: the **frozen design**, whose predistortion output truncates, and
+the **rounding ECO**, which rounds to nearest (ties up) and saturates in all
+six predistortion lanes. The ECO is made on the frozen design's signed-off
+database (`eco/`): the changed logic of stages 5 to 7 of each lane is copied in
+from a synthesis of the patched RTL, placed into the free sites beside the
+lanes with every signed-off cell locked, repaired, and only the touched nets
+are routed again.
+
+![routed layout of the rounding ECO, eco-2](runs/eco.png)
+
 ## Targets and results
 
-Every figure below comes from route-4: `make signoff` from a fresh clone of
-commit 5e9ba0e, which ended with SIGNOFF PASS. The run records are in `runs/`
-(`runs/route-4.rst` for this one).
+Frozen design: route-5, `make signoff` from a fresh clone of commit df360b3,
+SIGNOFF PASS; its layout is route-4's (commit 5e9ba0e) byte for byte.
+Rounding ECO: eco-2, the ECO stages and `signoff run signoff/txdfe_eco.toml`
+at commit be3ee2c in a working checkout, on a start database rebuilt there
+whose worst, port and stage slacks equal route-5's (`runs/eco.rst`). Records are in `runs/`.
 
-| target (specification) | measured | check |
-|---|---|---|
-| core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +18.1 ps at SS (+111.1 TT, +158.0 FF), functional mode; +630 ps in shift mode | signoff slack |
-| hold at SS and FF, 8 ps uncertainty | +32.7 ps SS, +6.5 ps FF | signoff slack |
-| control clock 250 MHz, asynchronous | 7 of 7 crossing items pass, 85 crossings | signoff crossings |
-| 3 samples per cycle per chain, 3.52 Gsps bonded | 3.000 samples per cycle, 3.521 Gsps | signoff bench, `workload` run |
-| FIR output to AFE port at most 8 cycles | 7 cycles on both chains | `make targets-final` |
-| SLVT at most 35% of cells | 28.5% at synthesis, 23.8% placed | `make targets-synth`, `targets-final` |
-| starting utilization 52%, 1.5:1, east and west short | 51.9%; core 180.576 x 118.800 um (1.52:1), die 189.216 x 127.440 um | floorplan report, signoff placement |
-| signals on M1 to M7, M8 and M9 power | top signal layer M7 (554 um of wire), supplies on M9 | signoff routing |
-| static IR drop at most 3% per rail | 1.88% VDD, 1.67% VSS, with feed points every 24 um | signoff ir |
-| clock-pin slew (sign-off bar 60 ps at TT) | 43.4 ps | signoff clocks |
-| port registers within 5% (42.6 ps) of their mean clock arrival | at most 15.2 ps from the mean at SS and 9.8 ps at FF; port skew 27.6 ps | `make targets-final`, signoff clocks |
-| port budgets 384 / 554 ps and 2.0 ns | every port path meets its budget in both modes | signoff slack and sdc |
-| about 50,000 cells, 14 SRAM macros | 48,946 cells at synthesis, 55,499 placed with taps, scan and buffers, 14 macros | signoff size and placement |
-| full scan, 16 chains (15 on clk_core, one on clk_ctl) | 5,374 scan flops (every register but the reset synchronizers'); a shift through every chain passes, and fails on a cut link | tests/scan |
-| DRC and LVS | 0 violations beyond the stock-block markers; LVS 7 of 7 | signoff drc and lvs |
-| power at the workload | 104.8 mW at TT, 72.0 mW of it in the memories (estimate) | signoff power |
+| target (specification) | frozen design (route-4, route-5) | rounding ECO (eco-2) | check |
+|---|---|---|---|
+| core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +18.1 ps at SS (+111.1 TT, +158.0 FF); +630 ps in shift mode | +16.7 ps at SS (+110.2 TT, +156.9 FF); +630 ps in shift mode | signoff slack |
+| hold at SS and FF, 8 ps uncertainty | +32.7 ps SS, +6.5 ps FF | +22.1 ps SS, +6.0 ps FF | signoff slack |
+| control clock 250 MHz, asynchronous | 7 of 7 crossing items pass | 7 of 7 crossing items pass | signoff crossings |
+| 3 samples per cycle per chain, 3.52 Gsps bonded | 3.000 per cycle, 3.521 Gsps | 3.000 per cycle, 3.521 Gsps | signoff bench and goals, `workload` run |
+| FIR output to AFE port at most 8 cycles | 7 cycles on both chains | 7 cycles on both chains | `make targets-final`, `make eco-targets` |
+| SLVT at most 35% of cells | 23.8% placed | 22.3% placed | same |
+| die 189.216 x 127.440 um (24,113.0 to 24,114.5 um²), east and west short | 24,113.7 um², core 180.576 x 118.800 um | the same outline, pins and macros (frozen: 0 changes) | signoff goals, frozen; `make check-floorplan` |
+| signals on M1 to M7, M8 and M9 power | top signal layer M7 | top signal layer M7 | signoff routing |
+| static IR drop at most 3% per rail | 1.88% VDD, 1.67% VSS (estimate) | 1.88% VDD, 1.72% VSS (estimate) | signoff ir |
+| clock-pin slew (sign-off bar 60 ps at TT) | 43.4 ps | 43.3 ps | signoff clocks |
+| port registers within 5% (42.6 ps) of their mean clock arrival | port skew 27.6 ps at SS | port skew 27.7 ps at SS | signoff clocks, own target check |
+| port budgets 384 / 554 ps and 2.0 ns | every port path meets its budget in both modes | every port path meets its budget in both modes | signoff slack; `doc/integration.rst` |
+| about 50,000 cells, 14 SRAM macros | 48,946 cells at synthesis, 14 macros | 49,532 cells at synthesis; 14,212 cells added, 12,531 removed, none moved | signoff size, frozen |
+| full scan, 16 chains | 5,374 scan flops; shift through every chain passes, fails on a cut link | 168 new flops stitched in; the same shift and cut-link runs pass | `make scan-sim`, `make eco-scan-sim` |
+| DRC and LVS | 0 violations beyond the stock-block markers; LVS 7 of 7 | the same | signoff drc and lvs |
+| equivalence with the RTL's synthesis, gate-level simulation | pass | pass | signoff equiv, gatesim |
+| power at the workload | 104.8 mW at TT (estimate) | 105.6 mW at TT (estimate) | signoff power |
+| predistortion output | truncation, u[20:13] | round to nearest, ties up, then saturation | bench cases, `doc/interface.rst` |
 
 ## Status
 
-The design is **signed off**: route-4 gave SIGNOFF PASS with 27 checks passed
-(lock, frozen, antenna, rebuilt, levels, faults and record not applicable),
-and the project's own checks passed. One project target stays open in
-`signoff/pending`: stage 6 of the predistortion lanes keeps +228 ps of setup
-slack at SS against the 250 ps that the plan keeps for the rounding change
-(`make dpd-slack`; stage 5 +253 ps, stage 7 +609 ps). Three attempts raised
-it from +115 ps: products in carry-save form, Booth selects registered in
-stage 4, and a flow-only bound 250 ps under the period on stages 5 and 6.
+The **frozen design is signed off**: route-4 (commit 5e9ba0e) and route-5
+(commit df360b3, `make signoff` from a fresh clone) gave SIGNOFF PASS with 27
+checks passed, and the project's own checks passed. The **rounding ECO is
+signed off**: eco-2 (commit be3ee2c) gave SIGNOFF PASS on
+`signoff/txdfe_eco.toml` with 29 checks passed, `frozen` included (ports,
+pins, pin order, outline, placement and clock tree unchanged outside the
+lanes' own cells), and `make eco-own-checks` passed. Stages 5 to 7 of the
+predistortion lanes keep +191, +90 and +483 ps at SS after the change.
+
+**Release 1.0 is not declared.** It needs one clean `make signoff` that
+builds and signs off both designs from a fresh clone, which takes an
+estimated four hours on this machine and has not been run. eco-2 was run in a
+working checkout, on a start database rebuilt there whose timing equals
+route-5's in worst, port and stage slacks (`runs/eco.rst`). The first ECO sign-off (eco-1,
+commit 942f24b) failed on two faults of the ECO's own set-up, fixed in
+be3ee2c: an edge buffer and its net had the same name, and the shared power
+table named the frozen design's workload run.
+
+Open:
+
+- `signoff/pending` keeps `dpd_eco_slack`: stage 6 of the frozen design has
+  +228 ps against the 250 ps that the plan kept for the rounding change. The
+  ECO made in that room met timing (+90 ps), so the room sufficed; the row
+  stays while the frozen design's figure is short.
+- `frozen` counts 1,773 kept nets with new wires, the project's change report
+  1,768; the difference is not explained.
+- A four-state run of route-4's gate-level netlist (not part of sign-off)
+  showed unknown outputs after reset; see `doc/verification.rst`.
+- Every figure that rests on the SRAMs' typical-only views (memory timing,
+  power, IR drop) is an estimate; see `doc/integration.rst`.
+
+Hand-off views of both designs (GDS, LEF abstract, Liberty models at SS, TT and
+FF, each written in a session of its own, final netlist, SPEF, SDC of each
+mode) are built by `make views` and `make eco-views`; none is committed.
 
 **RTL freeze.** The RTL is frozen at commit d40de72, with `FIR_TAPS` = 3.
 Its synthesis gives 48,946 cells as sign-off counts them (49,004 in the
-flow's own report). The floorplan keeps from now on a die of 189.216 x
-127.440 um around a core of 180.576 x 118.800 um (1.52:1, east and west the
-short edges), sized from that synthesis at 52% utilization. Later RTL changes
-need a reason from a report, a review or a failing test.
-
-Not done yet: the rounding ECO on the routed database and its own sign-off
-configuration. Its RTL patch (`eco/dpd_rounding.patch`) and bench cases
-(`tests/cases/rounding`) are written: on a patched copy the dpd_lane unit test with
-`ROUNDING=1` and all 12 bench runs against `tests/cases/rounding` passed, and the frozen
-RTL fails both, as it must. CI runs the unit-test half of this
-(`tests/eco/run.sh`); the bench runs against `tests/cases/rounding` were run by hand. A trial
-synthesis of one patched lane needed about 28 more flops and 230 more cells,
-because truncation let synthesis drop bits 24:21 of stages 5 and 6. The hand-off views of route-4 (GDS, LEF, Liberty of each
-corner written in a session of its own, netlist, SPEF, SDC of each mode) were
-written by its `make signoff` run; the SRAM-based figures in them are
-estimates (see doc/integration.rst).
+flow's own report). The flow's settings hold the die of 189.216 x 127.440 um
+around a core of 180.576 x 118.800 um (1.52:1, east and west the short
+edges), sized once from that synthesis at 52% utilization; the floorplan stops
+if the cells no longer fit, and the floorplan check holds the placed design to
+these figures. The rounding change is the only change after the freeze, and it
+is made as an ECO, not in `rtl/`.
 
 ## Building and testing
 
@@ -77,10 +108,14 @@ Python 3 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: model self-tests, unit benches, the rounding patch's unit test, `signoff run --only lock,design,bench,coverage,mutants`, four-state run, flow through placement, `signoff run --early`, floorplan and target checks |
+| `.ci/run` (runs `make ci`) | the test command: model self-tests, unit benches, the rounding patch's unit test, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's RTL bench against the rounding cases and the frozen RTL's miss of them, four-state run, flow through placement, `signoff run --early`, floorplan and target checks |
 | `make synth floorplan scan place` | flow stages; each saves its database under `build/flow/` and restarts only when its inputs' content changes |
-| `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks (about 80 minutes at THREADS=8) |
-| `make dpd-slack` | setup slack of the predistortion stages on the routed layout, against the 250 ps kept for the rounding change |
+| `make signoff THREADS=8` | both designs to GDS with their hand-off views, `signoff run --record` on `signoff/txdfe.toml` and `signoff/txdfe_eco.toml`, and the project's own checks of both (an estimated four hours on this machine; the frozen design's stages alone took two) |
+| `make finish views` | the frozen design to GDS and its hand-off views in `build/flow/views/` |
+| `make eco-finish eco-views` | the rounding ECO on `build/flow/6_final.odb`, stage by stage (`eco-synth`, `eco-patch`, `eco-place`, `eco-route`), and its views in `build/eco/views/` |
+| `make eco-own-checks` | the ECO's own checks: its except list, the change report, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state run |
+| `make dpd-slack` | setup slack of the predistortion stages on the routed frozen design, against the 250 ps kept for the rounding change |
+| `scripts/port_slack.py OUT` | worst setup and hold slack of each port group from a sign-off run's timing (the integration notes' port budget table) |
 
 `build/` may be a link to a cache folder; a fresh checkout builds everything
 from committed files.
