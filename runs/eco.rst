@@ -35,31 +35,41 @@ The patch copied 2,338 cone cells into each lane (14,028 in all), rewired the
 had let synthesis drop), swept 12,531 dead cells and took out 244,804 fillers.
 The core reset, which the cones reach from outside the lanes, was given one
 BUFx2 per lane tapped on its buffer tree (net3356 for chain 0, net3357 for
-chain 1, 57 to 86 um from the lane's port registers), each driving the two new
-loads of its lane. Placement locked the 42,968 signed-off cells and placed
-14,202 new ones; design repair inserted 10 buffers on one net; hold repair,
+chain 1, whose drivers stand 57 to 86 um from the lanes' port registers), each
+driving the two new loads of its lane. Placement locked the 42,968 signed-off cells and placed
+14,202 new ones; design repair inserted 10 buffers on one net (the scan
+enable's branch to the new flops); hold repair,
 asked for 10 ps of margin, met seven endpoints within it and stopped at a
 scan input whose loads are locked (RSZ-3009), with no endpoint below zero.
 
+Lines from the stage reports: after placement and repair (estimated wires),
+then routing, then after fill with the final SPEF (``final_slack.txt``).
+
 .. code-block:: text
 
-   after placement and repair (estimated wires)
-   ss  setup  worst     11.4 ps     ss  hold  worst     22.3 ps
-   ff  setup  worst    156.0 ps     ff  hold  worst      7.2 ps
+   ss  setup  worst     11.4 ps  total        0.0 ps
+   ss  hold   worst     22.3 ps  total        0.0 ps
+   ff  setup  worst    156.0 ps  total        0.0 ps
+   ff  hold   worst      7.2 ps  total        0.0 ps
    stage 5  worst setup slack   195.9 ps at u_dpd0_2.ii_sum_5[5]$_DFF_P_/D
    stage 6  worst setup slack    73.1 ps at u_dpd0_2.sum_q_6[23]$_DFF_P_/D
    stage 7  worst setup slack   477.0 ps at u_dpd1_0.port_i[1]$_SDFF_PN0_/D
 
-   routing: 15823 nets to route, 41689 keep their wires
-   at global route: ss setup +21.1, ss hold -8.0, ff setup +156.2, ff hold -31.9 ps
-   Router DRC violations: 0, antenna violations 0
+   15823 nets to route, 41689 keep their wires
+   ss  setup  worst     21.1 ps at global route
+   ss  hold   worst     -8.0 ps at global route
+   ff  setup  worst    156.2 ps at global route
+   ff  hold   worst    -31.9 ps at global route
+   Router DRC violations: 0
+   (route_summary.txt: antenna_violations 0)
 
-   after fill, with the final SPEF
-   ss  setup  worst     19.7 ps     ss  hold  worst     22.1 ps
-   ff  setup  worst    157.1 ps     ff  hold  worst      6.0 ps
+   ss  setup  worst     19.7 ps  total        0.0 ps
+   ss  hold   worst     22.1 ps  total        0.0 ps
+   ff  setup  worst    157.1 ps  total        0.0 ps
+   ff  hold   worst      6.0 ps  total        0.0 ps
 
-The hold misses at global route were an artefact of estimated wires on nets
-that the router then kept or rerouted short; the extracted layout met hold.
+The hold misses at global route, with estimated wires, did not remain: the
+extracted layout met hold at both corners. Their cause was not examined.
 
 Sign-off of eco-1 (``signoff run signoff/txdfe_eco.toml -j 8``, without
 ``--record``) failed: 20 items passed, among them slack (42 of 42),
@@ -156,9 +166,10 @@ nets. The five-net difference between the two counts is not explained.
 
 The worst hold path at SS and TT is now inside a lane, from a Booth select
 register into the scan input of a table register; at FF it is the table write
-data into a lane's memory. The paths into the port registers lost 122 ps because the
-reset reaches them through the new edge buffer and the copied reset logic; they
-keep 70.4 ps. The first figures come from ``make dpd-slack`` on the start
+data into a lane's memory. The paths into the port registers lost 122 ps and
+keep 70.4 ps. In sign-off's timing the worst of them starts at the core reset
+synchronizer (``u_rst_core.stage2_n`` to ``u_dpd1_0.port_i[0]``), so the reset
+now reaches the port registers later; the path was not read stage by stage. The first figures come from ``make dpd-slack`` on the start
 database, the second from ``make eco-dpd-slack``, which fails if a stage is
 below zero; the same script fails on the start database against the 250 ps
 that the plan kept (stage 6, +228.4 ps).
@@ -179,5 +190,5 @@ of both modes. Reading the final SPEF gave no STA-1652 warning.
 
 Not done: a clean ``make signoff`` that builds and signs off both designs from
 one fresh clone. On this machine the frozen design's stages alone took two
-hours at eight threads, and the whole target would take an estimated four, which did not fit in
-the time left after eco-1. Release 1.0 waits for that run.
+hours at eight threads, and the whole target would take an estimated four,
+which did not fit in the time left after eco-1. Release 1.0 waits for that run.
