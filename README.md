@@ -85,6 +85,9 @@ Open:
 - Every figure that rests on the SRAMs' typical-only views (memory timing,
   power, IR drop) is an estimate; see `doc/integration.rst`.
 
+CI (`.ci/run`, with an empty HOME) passed all 22 steps from a fresh clone of
+commit 20d896e, the ECO's quick checks among them.
+
 Hand-off views of both designs (GDS, LEF abstract, Liberty models at SS, TT and
 FF, each written in a session of its own, final netlist, SPEF, SDC of each
 mode) are built by `make views` and `make eco-views`; none is committed.
