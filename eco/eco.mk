@@ -19,7 +19,7 @@ ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/txdfe_$(corner).li
 	$(ECO_VIEW_DIR)/txdfe.lef $(ECO_VIEW_DIR)/txdfe.v $(ECO_VIEW_DIR)/txdfe.spef $(ECO_VIEW_DIR)/txdfe.gds
 
 .PHONY: eco eco-rtl eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-signoff \
-	eco-own-checks eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-changes eco-except eco-frozen-except
+	eco-own-checks eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates eco-changes eco-except eco-frozen-except
 
 $(ECO_DIR)/synth.hash: FORCE
 	@$(call hash_inputs,$(RTL_FILES) $(ECO_PATCH) flow/settings.tcl flow/synth.tcl,FIR_TAPS=$(FIR_TAPS))
@@ -106,7 +106,7 @@ eco-signoff: eco-finish eco-views
 
 eco-own-checks:
 	status=0; \
-	for check in eco-frozen-except eco-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate; do \
+	for check in eco-frozen-except eco-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -146,3 +146,7 @@ eco-test-scan-sim: $(ECO_DIR)/6_final.v $(ECO_REPORT_DIR)/scan_chains.txt
 # Four-state reset run of the changed RTL
 eco-fourstate: $(ECO_DIR)/rtl.stamp
 	DESIGN=eco/design.json bash tests/fourstate/run.sh --selftest
+
+# The same on the ECO's routed netlist
+eco-fourstate-gates: $(ECO_DIR)/6_final.v
+	NETLIST=$< bash tests/fourstate/run.sh --selftest

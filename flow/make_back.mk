@@ -7,7 +7,7 @@ VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/txdfe_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/txdfe_$(mode).sdc) \
 	$(VIEW_DIR)/txdfe.lef $(VIEW_DIR)/txdfe.v $(VIEW_DIR)/txdfe.spef $(VIEW_DIR)/txdfe.gds
 
-.PHONY: stitch cts route finish views scan-sim test-scan-sim
+.PHONY: stitch cts route finish views scan-sim test-scan-sim fourstate-gates
 
 $(BUILD_DIR)/stitch.hash: FORCE
 	@$(call hash_inputs,flow/settings.tcl flow/stitch.tcl flow/load.tcl constraints/func.sdc constraints/crossings.tcl)
@@ -29,6 +29,10 @@ stitch: $(BUILD_DIR)/3_stitch.odb
 $(BUILD_DIR)/3_stitch.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/stitch.hash
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOG_DIR)/3_stitch.log
 $(BUILD_DIR)/3_stitch.v $(REPORT_DIR)/scan_chains.txt: $(BUILD_DIR)/3_stitch.odb
+
+# Four-state reset run of the routed netlist, and without reset, which must fail
+fourstate-gates: $(BUILD_DIR)/6_final.v
+	NETLIST=$< bash tests/fourstate/run.sh --selftest
 
 # Shift through every chain, and the same with one link cut, which must fail
 scan-sim: $(BUILD_DIR)/3_stitch.v

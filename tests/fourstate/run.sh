@@ -3,7 +3,8 @@
 #   run.sh               expects FOURSTATE PASS
 #   run.sh --skip-reset  leaves both resets high, which must fail
 #   run.sh --selftest    runs both and passes only if the second one fails
-# DESIGN names another design description (the ECO's patched RTL).
+# DESIGN names another design description (the ECO's patched RTL), NETLIST a
+# routed gate-level netlist to run in place of the RTL.
 set -eu
 
 cd "$(dirname "$0")/../.."
@@ -12,9 +13,20 @@ build=build/bench/fourstate/$(basename "$(dirname "$design")")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
-# RTL as the design description lists it, our memory models, and the kit's
-# cell models
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+# RTL as the design description lists it, or the netlist, with our memory
+# models and the kit's cell models
+if [ -n "${NETLIST:-}" ]; then
+    test -f "$NETLIST"
+    build=build/bench/fourstate/gates-$(basename "$(dirname "$NETLIST")")
+    mkdir -p "$build"
+
+    # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+    # have the same functions, so they are renamed to their RVT twins.
+    sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$NETLIST" > "$build/netlist.v"
+    rtl="$build/netlist.v"
+else
+    rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+fi
 libraries=""
 for file in "$cells"/asap7sc7p5t_*.v; do
     libraries="$libraries -l $file"

@@ -80,8 +80,6 @@ Open:
   stays while the frozen design's figure is short.
 - `frozen` counts 1,773 kept nets with new wires, the project's change report
   1,768; the difference is not explained.
-- A four-state run of route-4's gate-level netlist (not part of sign-off)
-  showed unknown outputs after reset; see `doc/verification.rst`.
 - Every figure that rests on the SRAMs' typical-only views (memory timing,
   power, IR drop) is an estimate; see `doc/integration.rst`.
 
@@ -116,7 +114,8 @@ Python 3 with numpy and pytest.
 | `make signoff THREADS=8` | both designs to GDS with their hand-off views, `signoff run --record` on `signoff/txdfe.toml` and `signoff/txdfe_eco.toml`, and the project's own checks of both (an estimated four hours on this machine; the frozen design's stages alone took two) |
 | `make finish views` | the frozen design to GDS and its hand-off views in `build/flow/views/` |
 | `make eco-finish eco-views` | the rounding ECO on `build/flow/6_final.odb`, stage by stage (`eco-synth`, `eco-patch`, `eco-place`, `eco-route`), and its views in `build/eco/views/` |
-| `make eco-own-checks` | the ECO's own checks: its except list, the change report, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state run |
+| `make own-checks` | the frozen design's own checks: target checks (SLVT share, latency, port clocks), scan shift, four-state runs of the RTL and the routed netlist, floorplan checks, each with its planted fault |
+| `make eco-own-checks` | the ECO's own checks: its except list, the change report, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state runs of the patched RTL and the routed netlist |
 | `make dpd-slack` | setup slack of the predistortion stages on the routed frozen design, against the 250 ps kept for the rounding change |
 | `scripts/port_slack.py OUT` | worst setup and hold slack of each port group from a sign-off run's timing (the integration notes' port budget table) |
 
