@@ -8,7 +8,9 @@ pins, macro placement and port budgets. The frozen design was signed off as
 route-4, and again with the same layout as route-5. The rounding ECO, signed
 off as eco-2, is made on that layout and changes only how the
 predistortion output is rounded, as the *TX digital front end: interface*
-document describes.
+document describes. Release 1.0 rests on release-1, one clean ``make
+signoff`` that rebuilt both layouts byte for byte and signed off both, so the
+figures below hold for the hand-off views that make builds.
 
 Clocks and resets
 =================

@@ -127,3 +127,21 @@ is not judged. Area is standard-cell area without macros.
      - 0
      - 0
      - 57,180 without taps / 7,687
+   * - `release-1 <release-1.rst>`_, frozen design, clean ``make signoff``
+     - 819fa44
+     - GDS, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 55,499 / 7,481
+   * - `release-1 <release-1.rst>`_, rounding ECO, clean ``make signoff``
+     - 819fa44
+     - GDS, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 57,180 without taps / 7,687

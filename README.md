@@ -10,7 +10,7 @@ symmetric FIR, predistorts every sample with a memoryless complex gain and hands
 that the requirements accept) whose synthesized size comes nearest the planned
 50,000 cells: five taps gave 56,742 cells (runs/synth-taps.rst).
 
-![routed layout of route-4](runs/final.png)
+![routed layout of the frozen design (route-4, the same in release-1)](runs/final.png)
 
 Two designs are handed off with the same outline, pins, macro placement and
 port budgets: the **frozen design**, whose predistortion output truncates, and
@@ -21,17 +21,18 @@ from a synthesis of the patched RTL, placed into the free sites beside the
 lanes with every signed-off cell locked, repaired, and only the touched nets
 are routed again.
 
-![routed layout of the rounding ECO, eco-2](runs/eco.png)
+![routed layout of the rounding ECO (eco-2, the same in release-1)](runs/eco.png)
 
 ## Targets and results
 
-Frozen design: route-5, `make signoff` from a fresh clone of commit df360b3,
-SIGNOFF PASS; its layout is route-4's (commit 5e9ba0e) byte for byte.
-Rounding ECO: eco-2, the ECO stages and `signoff run signoff/txdfe_eco.toml`
-at commit be3ee2c in a working checkout, on a start database rebuilt there
-whose worst, port and stage slacks equal route-5's (`runs/eco.rst`). Records are in `runs/`.
+Both designs: release-1, `make signoff THREADS=8` from a fresh clone of
+commit 819fa44 with an empty build folder, SIGNOFF PASS on both
+configurations and every own check passed (`runs/release-1.rst`). Its layouts
+are those of route-5 (frozen design, the same as route-4 at commit 5e9ba0e)
+and eco-2 (rounding ECO, commit be3ee2c) byte for byte, so the figures below
+are release-1's and equal the earlier runs'. Records are in `runs/`.
 
-| target (specification) | frozen design (route-4, route-5) | rounding ECO (eco-2) | check |
+| target (specification) | frozen design (release-1) | rounding ECO (release-1) | check |
 |---|---|---|---|
 | core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +18.1 ps at SS (+111.1 TT, +158.0 FF); +630 ps in shift mode | +16.7 ps at SS (+110.2 TT, +156.9 FF); +630 ps in shift mode | signoff slack |
 | hold at SS and FF, 8 ps uncertainty | +32.7 ps SS, +6.5 ps FF | +22.1 ps SS, +6.0 ps FF | signoff slack |
@@ -54,23 +55,22 @@ whose worst, port and stage slacks equal route-5's (`runs/eco.rst`). Records are
 
 ## Status
 
-The **frozen design is signed off**: route-4 (commit 5e9ba0e) and route-5
-(commit df360b3, `make signoff` from a fresh clone) gave SIGNOFF PASS with 27
-checks passed, and the project's own checks passed. The **rounding ECO is
-signed off**: eco-2 (commit be3ee2c) gave SIGNOFF PASS on
-`signoff/txdfe_eco.toml` with 29 checks passed, `frozen` included (ports,
-pins, pin order, outline, placement and clock tree unchanged outside the
-lanes' own cells), and `make eco-own-checks` passed. Stages 5 to 7 of the
-predistortion lanes keep +191, +90 and +483 ps at SS after the change.
+**This commit is release 1.0.** It was signed off by release-1, the clean
+`make signoff` of commit 819fa44, which gave SIGNOFF PASS on
+`signoff/txdfe.toml` (28 checks passed) and on `signoff/txdfe_eco.toml` (29
+passed, `frozen` included), and the project's own checks of both passed.
+`signoff run --release` on both, in the same checkout, also gave SIGNOFF PASS
+(29 and 30 passed, with the lock and the recorded figures compared). The
+commits after 819fa44 add the four-state run of the routed netlists to the own
+checks, which passed on release-1's netlists, and change records and
+documents only.
 
-**Release 1.0 is not declared.** It needs one clean `make signoff` that
-builds and signs off both designs from a fresh clone, which takes an
-estimated four hours on this machine and has not been run. eco-2 was run in a
-working checkout, on a start database rebuilt there whose timing equals
-route-5's in worst, port and stage slacks (`runs/eco.rst`). The first ECO sign-off (eco-1,
-commit 942f24b) failed on two faults of the ECO's own set-up, fixed in
-be3ee2c: an edge buffer and its net had the same name, and the shared power
-table named the frozen design's workload run.
+In the rounding ECO, ports, pins, pin order, outline, placement and clock tree
+are unchanged outside the lanes' own cells, and stages 5 to 7 of the
+predistortion lanes keep +191, +90 and +483 ps at SS after the change. The
+first ECO sign-off (eco-1, commit 942f24b) failed on two faults of the ECO's
+own set-up, fixed in be3ee2c: an edge buffer and its net had the same name,
+and the shared power table named the frozen design's workload run.
 
 Open:
 
@@ -83,8 +83,8 @@ Open:
 - Every figure that rests on the SRAMs' typical-only views (memory timing,
   power, IR drop) is an estimate; see `doc/integration.rst`.
 
-CI (`.ci/run`, with an empty HOME) passed all 22 steps from a fresh clone of
-commit 20d896e, the ECO's quick checks among them.
+CI (`.ci/run`, with an empty HOME) passed all 22 steps in 26 minutes from a
+fresh clone of commit 444a17a, the ECO's quick checks among them.
 
 Hand-off views of both designs (GDS, LEF abstract, Liberty models at SS, TT and
 FF, each written in a session of its own, final netlist, SPEF, SDC of each
@@ -111,7 +111,7 @@ Python 3 with numpy and pytest.
 |---|---|
 | `.ci/run` (runs `make ci`) | the test command: model self-tests, unit benches, the rounding patch's unit test, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's RTL bench against the rounding cases and the frozen RTL's miss of them, four-state run, flow through placement, `signoff run --early`, floorplan and target checks |
 | `make synth floorplan scan place` | flow stages; each saves its database under `build/flow/` and restarts only when its inputs' content changes |
-| `make signoff THREADS=8` | both designs to GDS with their hand-off views, `signoff run --record` on `signoff/txdfe.toml` and `signoff/txdfe_eco.toml`, and the project's own checks of both (an estimated four hours on this machine; the frozen design's stages alone took two) |
+| `make signoff THREADS=8` | both designs to GDS with their hand-off views, `signoff run --record` on `signoff/txdfe.toml` and `signoff/txdfe_eco.toml`, and the project's own checks of both (five hours in release-1) |
 | `make finish views` | the frozen design to GDS and its hand-off views in `build/flow/views/` |
 | `make eco-finish eco-views` | the rounding ECO on `build/flow/6_final.odb`, stage by stage (`eco-synth`, `eco-patch`, `eco-place`, `eco-route`), and its views in `build/eco/views/` |
 | `make own-checks` | the frozen design's own checks: target checks (SLVT share, latency, port clocks), scan shift, four-state runs of the RTL and the routed netlist, floorplan checks, each with its planted fault |
