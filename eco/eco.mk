@@ -19,7 +19,7 @@ ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/txdfe_$(corner).li
 	$(ECO_VIEW_DIR)/txdfe.lef $(ECO_VIEW_DIR)/txdfe.v $(ECO_VIEW_DIR)/txdfe.spef $(ECO_VIEW_DIR)/txdfe.gds
 
 .PHONY: eco eco-rtl eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-signoff \
-	eco-own-checks eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates eco-changes eco-except eco-frozen-except
+	eco-own-checks eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates eco-changes eco-test-changes eco-except eco-frozen-except
 
 $(ECO_DIR)/synth.hash: FORCE
 	@$(call hash_inputs,$(RTL_FILES) $(ECO_PATCH) flow/settings.tcl flow/synth.tcl,FIR_TAPS=$(FIR_TAPS))
@@ -106,7 +106,7 @@ eco-signoff: eco-finish eco-views
 
 eco-own-checks:
 	status=0; \
-	for check in eco-frozen-except eco-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates; do \
+	for check in eco-frozen-except eco-changes eco-test-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -116,6 +116,11 @@ eco-own-checks:
 eco-changes: $(ECO_DIR)/6_final.odb
 	START_DB=$(BUILD_DIR)/6_final.odb ECO_DB=$< CHANGE_REPORT=$(ECO_REPORT_DIR)/eco_changes.txt \
 		$(OPENROAD) eco/report_changes.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_changes.log
+
+# The same report on planted changes to the start database: it must fail on
+# the moved filter cell and count every other change where it belongs
+eco-test-changes: $(BUILD_DIR)/6_final.odb
+	START_DB=$< sh tests/eco/changes/run.sh
 
 # Setup slack of predistortion stages 5 to 7 after the change, at SS on the
 # ECO's routed layout: each must be positive

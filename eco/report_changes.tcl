@@ -98,8 +98,10 @@ proc read_instances {block} {
 }
 
 # Route signature of a net: the sorted list of its segments, vias and patches,
-# reduced to a count and a CRC. It does not depend on the order in which the
-# router wrote the shapes.
+# each with the non-default rule of its path, reduced to a count and a CRC. It
+# does not depend on the order in which the router wrote the shapes. The rule
+# counts because a clock net can be written again with the same shapes and its
+# pin stubs moved from the default rule to the tree's.
 set decoder [odb::dbWireDecoder]
 set opcodes [dict create]
 foreach opcode {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
@@ -121,27 +123,32 @@ proc route_signature {wire} {
     }
     set shapes {}
     set layer ""
+    set rule default
     set last ""
     $decoder begin $wire
     while {[set opcode [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
         switch -- $opcode {
             PATH - JUNCTION - SHORT - VWIRE {
                 set layer [layer_name [$decoder getLayer]]
+                set rule default
                 set last ""
+            }
+            RULE {
+                set rule [[[$decoder getRule] getNonDefaultRule] getName]
             }
             POINT - POINT_EXT {
                 set point [$decoder getPoint]
                 if {[llength $point] > 2} {
-                    lappend shapes "extension $layer $point"
+                    lappend shapes "extension $layer $rule $point"
                     set point [lrange $point 0 1]
                 }
                 if {$last ne "" && $point ne $last} {
                     lassign $last x0 y0
                     lassign $point x1 y1
                     if {$x1 < $x0 || ($x1 == $x0 && $y1 < $y0)} {
-                        lappend shapes "$layer $x1 $y1 $x0 $y0"
+                        lappend shapes "$layer $rule $x1 $y1 $x0 $y0"
                     } else {
-                        lappend shapes "$layer $x0 $y0 $x1 $y1"
+                        lappend shapes "$layer $rule $x0 $y0 $x1 $y1"
                     }
                 }
                 set last $point

@@ -126,9 +126,18 @@ signoff/txdfe_eco.toml -j 8 --record`` passed:
 0 changes outside its except list, and every except name matched a change. Its
 totals are cells_added 14,212, cells_removed 12,531, cells_resized 0,
 cells_moved 0 and nets_rerouted 28,516. The last is the 14,212 new and 12,531
-removed nets plus 1,773 kept nets with new wires; the project's own change
-report (``eco/report_changes.tcl``, ``runs/eco-changes.txt``) counts 1,768 such
-nets. The five-net difference between the two counts is not explained.
+removed nets plus 1,773 kept nets with new wires. The project's own change
+report (``eco/report_changes.tcl``, ``runs/eco-changes.txt``) first counted
+1,768 such nets, because it compared only the shapes of each route. The five
+nets that it missed are the core clock's root net (``clk_core``) and four
+gated clock nets (``u_buffer0.queue_clk``, ``u_capture.entry_clk``,
+``u_fir0.product_clock``, ``u_fir0.taps_clock``). Their pins did not change,
+so the ECO kept their wires, but its detailed route wrote them again with the
+same segments and vias. Paths that had been written without a rule now carry
+the tree's non-default rule. The report now compares each path's rule as
+well. On the same two databases it counts 1,773, and its test
+(``tests/eco/changes``, ``make eco-test-changes``) plants a clock path that
+drops its rule. The old report fails that test and the new one passes.
 
 .. list-table:: the frozen design against the rounding ECO (sign-off figures)
    :header-rows: 1

@@ -102,7 +102,9 @@ Open
   design keeps +228.4 ps against the 250 ps that the plan kept for the
   rounding change.
 - ``frozen`` counts 28,516 rerouted nets, the change report 14,212 added,
-  12,531 removed and 1,768 rerouted. The five-net difference is not
-  explained.
+  12,531 removed and 1,768 rerouted. The five-net difference was traced
+  after this run to five clock nets whose paths changed only in their
+  non-default rule (``runs/eco.rst``). The corrected report counts 1,773 on
+  release-1's databases.
 - Memory timing, memory power and IR drop rest on the SRAMs' typical-only
   views and are estimates.

@@ -93,10 +93,16 @@ proc route_paths {wire} {
             lappend paths [list [list newPath [$decoder getLayer] [$decoder getWireType]]]
             continue
         }
+        if {$opcode == $::odb::dbWireDecoder_RULE} {
+            lset paths end 0 end+1 [$decoder getRule]
+            continue
+        }
         if {$opcode == $::odb::dbWireDecoder_POINT} {
             set step [list addPoint {*}[$decoder getPoint]]
         } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
             set step [list addTechVia [$decoder getTechVia]]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set step [list addVia [$decoder getVia]]
         } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
             set index [$decoder getJunctionId]
             set step addRect
@@ -123,6 +129,34 @@ foreach path [lreverse $paths] {
 }
 $encoder end
 puts $planted "reordered [$net getName]"
+set reordered $net
+
+# A clock route with the same shapes, one path of which drops the tree's
+# non-default rule, which the router does to pin stubs; it must count
+set rule_net ""
+foreach net [$block getNets] {
+    if {$net eq $reordered || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set paths [route_paths [$net getWire]]
+    for {set index 0} {$index < [llength $paths]} {incr index} {
+        if {[llength [lindex $paths $index 0]] == 4} {
+            set rule_net $net
+            break
+        }
+    }
+    if {$rule_net ne ""} break
+}
+if {$rule_net eq ""} {
+    error "no clock route with a non-default rule"
+}
+lset paths $index 0 [lrange [lindex $paths $index 0] 0 2]
+$encoder begin [$rule_net getWire]
+foreach path $paths {
+    foreach step $path {
+        $encoder {*}$step
+    }
+}
+$encoder end
+puts $planted "rerouted [$rule_net getName]"
 
 close $planted
 odb::write_db $db $::env(PLANTED_DB)

@@ -1,6 +1,6 @@
 #!/bin/sh
 # eco/report_changes.tcl on the start database against itself and against a
-# copy in which one filter cell has moved
+# copy with planted changes, one of them a filter cell moved
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/ecoreport
 start=${START_DB:-$root/build/flow/6_final.odb}
@@ -60,7 +60,7 @@ while read -r kind region name; do
     sed -n "/^$heading/,/^\$/p" "$report" | grep -Fq "$region $name " || fail "$kind $name is not listed under $region"
 done < "$build/planted.txt"
 grep -Eq '^total +0 +1 +1 +2$' "$report" || fail "the totals are not 0 added, 1 removed, 1 resized, 2 moved"
-grep -qx 'nets_rerouted 1' "$report" ||
-    fail "one route taken off and one reordered must count as exactly one rerouted net"
+grep -qx 'nets_rerouted 2' "$report" ||
+    fail "one route taken off, one clock path without its rule and one route reordered must count as exactly two rerouted nets"
 
 echo "ECO CHANGES TEST PASS: equal databases pass with no change, and the moved cell $outside fails the check"

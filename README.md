@@ -55,22 +55,30 @@ are release-1's and equal the earlier runs'. Records are in `runs/`.
 
 ## Status
 
-**This commit is release 1.0.** It was signed off by release-1, the clean
-`make signoff` of commit 819fa44, which gave SIGNOFF PASS on
-`signoff/txdfe.toml` (28 checks passed) and on `signoff/txdfe_eco.toml` (29
-passed, `frozen` included), and the project's own checks of both passed.
+**Release 1.0 is the tag `v1.0` (commit ce27c5e).** It was signed off by
+release-1, the clean `make signoff` of commit 819fa44, which gave SIGNOFF PASS
+on `signoff/txdfe.toml` (28 checks passed) and on `signoff/txdfe_eco.toml`
+(29 passed, `frozen` included), and the project's own checks of both passed.
 `signoff run --release` on both, in the same checkout, also gave SIGNOFF PASS
 (29 and 30 passed, with the lock and the recorded figures compared). The
-commits after 819fa44 add the four-state run of the routed netlists to the own
-checks, which passed on release-1's netlists, and change records and
-documents only.
+commits from 819fa44 to the tag add the four-state run of the routed netlists
+to the own checks, which passed on release-1's netlists, and change records
+and documents only.
+
+After the tag, the ECO's change report also compares the non-default rule of
+each route, since it had missed five clock nets that `frozen` counts
+(`runs/eco.rst`), and its planted-fault test is one of the ECO's own checks.
+Both passed on release-1's databases. No input of a flow stage changed, so the
+layouts and the figures above are still release-1's.
 
 In the rounding ECO, ports, pins, pin order, outline, placement and clock tree
-are unchanged outside the lanes' own cells, and stages 5 to 7 of the
-predistortion lanes keep +191, +90 and +483 ps at SS after the change. The
-first ECO sign-off (eco-1, commit 942f24b) failed on two faults of the ECO's
-own set-up, fixed in be3ee2c: an edge buffer and its net had the same name,
-and the shared power table named the frozen design's workload run.
+are unchanged outside the lanes' own cells. The change report
+(`runs/eco-changes.txt`) counts the same 1,773 kept nets with new wires as
+`frozen`, and stages 5 to 7 of the predistortion lanes keep +191, +90 and
++483 ps at SS after the change. The first ECO sign-off (eco-1, commit 942f24b)
+failed on two faults of the ECO's own set-up, fixed in be3ee2c: an edge buffer
+and its net had the same name, and the shared power table named the frozen
+design's workload run.
 
 Open:
 
@@ -78,8 +86,6 @@ Open:
   +228 ps against the 250 ps that the plan kept for the rounding change. The
   ECO made in that room met timing (+90 ps), so the room sufficed; the row
   stays while the frozen design's figure is short.
-- `frozen` counts 1,773 kept nets with new wires, the project's change report
-  1,768; the difference is not explained.
 - Every figure that rests on the SRAMs' typical-only views (memory timing,
   power, IR drop) is an estimate; see `doc/integration.rst`.
 
@@ -115,7 +121,7 @@ Python 3 with numpy and pytest.
 | `make finish views` | the frozen design to GDS and its hand-off views in `build/flow/views/` |
 | `make eco-finish eco-views` | the rounding ECO on `build/flow/6_final.odb`, stage by stage (`eco-synth`, `eco-patch`, `eco-place`, `eco-route`), and its views in `build/eco/views/` |
 | `make own-checks` | the frozen design's own checks: target checks (SLVT share, latency, port clocks), scan shift, four-state runs of the RTL and the routed netlist, floorplan checks, each with its planted fault |
-| `make eco-own-checks` | the ECO's own checks: its except list, the change report, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state runs of the patched RTL and the routed netlist |
+| `make eco-own-checks` | the ECO's own checks: its except list, the change report and its planted faults, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state runs of the patched RTL and the routed netlist |
 | `make dpd-slack` | setup slack of the predistortion stages on the routed frozen design, against the 250 ps kept for the rounding change |
 | `scripts/port_slack.py OUT` | worst setup and hold slack of each port group from a sign-off run's timing (the integration notes' port budget table) |
 
