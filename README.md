@@ -89,8 +89,8 @@ Open:
 - Every figure that rests on the SRAMs' typical-only views (memory timing,
   power, IR drop) is an estimate; see `doc/integration.rst`.
 
-CI (`.ci/run`, with an empty HOME) passed all 22 steps in 25 minutes from a
-fresh clone of commit 1b8163e, the ECO's quick checks among them.
+CI (`.ci/run`, with an empty HOME) passed all 22 steps in 24 minutes from a
+fresh clone of commit d00b086, the ECO's quick checks among them.
 
 Hand-off views of both designs (GDS, LEF abstract, Liberty models at SS, TT and
 FF, each written in a session of its own, final netlist, SPEF, SDC of each
