@@ -233,3 +233,53 @@ are named by their ``+test=`` case; flow runs by their stage and report.
      - The tables keep no gate of their own.
      - ``make power-activity``: tables read in 99.9% of workload cycles,
        block buffers open in 78.5% to 87.4% (power record of release 1.1)
+   * - E1
+     - Release 1.2's small ECO adds bit 12 of each stage 6 sum, which has no
+       existing bit below it. A patch that chains a new flop only behind the
+       nearest lower bit stops in the first lane before any cone is copied.
+     - high
+     - A new flop takes the scan chain position and clock net of the nearest
+       existing bit of the same register on either side (bit 13 for bit 12).
+     - ECO patch log (``added register ... beside ...``); ``make
+       eco-scan-sim`` through every chain of the ECO and ``make
+       eco-test-scan-sim`` (one link cut must fail)
+   * - E2
+     - Comparing 1.2 with 1.1 register by register fails although both are
+       right, because 1.1's stage 5 and 6 registers of the same names hold
+       u + 2\ :sup:`12` (u = 0x1000 gives port 0 against 1).
+     - medium
+     - Two proofs: the frozen synthesis against 1.2's register by register
+       (stages 5 and 6 unchanged), and the stage 7 logic against the
+       specification's formula for every sum from -2\ :sup:`23` to
+       2\ :sup:`23`.
+     - ``make eco-equiv``; ``make eco-stage7`` (exhaustive, with ties going
+       down planted and caught); bench rounding cases
+   * - E3
+     - A plain Yosys equivalence run pairs wires by name, and the numbered
+       names of two syntheses coincide by chance. On one lane it paired
+       thousands of unrelated gates and proved few of them.
+     - medium
+     - Every register and macro is cut into a pseudo input named after its
+       instance and pin and a pseudo output for each data input, every other
+       name is hidden, and registers pair by instance name.
+     - ``make eco-equiv`` (the unproven and new registers, listed in the
+       release record) and ``make eco-test-equiv`` (a one-bit change planted
+       in a stage 6 register must fail)
+   * - E4
+     - The cone of a new top sum bit holds almost the whole stage 6 adder
+       (517 of 605 cells per lane, not 300). The kept adder stays for bits
+       20:13, the kept stage 5 flops drive both, and in 1.1 the new top bits
+       were already the worst stage 6 endpoints.
+     - low
+     - The estimate is about 4,700 instances added and removed (limit
+       6,000). The free area beside stages 5 to 7 and the kept and new stage
+       6 endpoints are reported apart.
+     - ECO placement's room report (``eco_room.txt``) and stage report;
+       ``make eco-dpd-slack`` (stages 5 and 6 kept and new apart)
+   * - E5
+     - 1.1's except list names the 12,519 cells it swept. They stay in 1.2,
+       so that list fails its own check and would exempt them from the
+       placement check.
+     - low
+     - The list is regenerated from the new patch and its reason rewritten.
+     - ``make eco-frozen-except``; sign-off's ``frozen`` check

@@ -219,7 +219,9 @@ outcome of every access. The examples below use one table entry each, and the
 reference model (``dpd`` in ``model/txdfe_model.py``, with and without its
 rounding option) gives the same codes. In lane 0 of chain 0, the first example
 appears as ``afe_tx_data[15:0]`` = 0xFF00 in the frozen design and 0x0001 with
-the ECO.
+the ECO. The ECO rounds in the last pipeline stage, from bits 24:12 of each
+sum, and the specification (section Predistortion) follows these examples
+through that stage.
 
 .. list-table::
    :header-rows: 1

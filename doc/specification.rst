@@ -284,13 +284,14 @@ designs are in the interface document.
        two and negate selects
    * - 5
      - four 10 x 14 products formed from the registered selects, each left
-       in carry-save form (a sum and a carry vector). In the ECO the ii and
-       iq products also take the rounding half.
+       in carry-save form (a sum and a carry vector)
    * - 6
-     - products summed, complex sum register (25 bits each)
+     - products summed, complex sum register (25 bits each, of which the
+       frozen design keeps bits 20:13 and the ECO bits 24:12)
    * - 7
      - frozen design: bits 20:13 to the port register on ``afe_tx_data``.
-       ECO: saturation from bits 24:13, then the same port register.
+       ECO: r = u[24:13] + u[12] in 12 bits, saturated when r[11:7] are not
+       all equal, then the same port register.
 
 A sample therefore reaches the AFE port seven cycles after it was in the filter
 output register, against the specification's bound of eight, in both designs.
@@ -302,16 +303,88 @@ the sample's valid bit alongside, and the port register holds zero when its
 valid bit is low.
 
 The rounding ECO is made on the signed-off layout of the frozen design (route-4,
-rebuilt identically in route-5) and touches only
-stages 5 to 7 of each lane. Bit 12 of the stage 5 constant row is free, so the
-rounding half goes in there for the ii and iq products, and each complex sum
-takes it exactly once without an extra adder row. Stage 7 then finds
-floor((u + 2\ :sup:`12`) / 2\ :sup:`13`) in bits 24:13 of the stage 6 sum and
-saturates when bits 24:20 are not all equal. Because the frozen design uses
-only bits 20:13, synthesis dropped bits 24:21 of its stage 5 and 6 registers,
-and the ECO adds them back. ``eco/dpd_rounding.patch`` holds the RTL change, and
+rebuilt identically in route-5). Stages 5 and 6 keep the frozen RTL, and the
+rounding happens in stage 7, where r = u[24:13] + u[12] is
+floor((u + 2\ :sup:`12`) / 2\ :sup:`13`). Because \|u\| never exceeds
+2\ :sup:`23`, u[24:13] lies between -1,024 and 1,024 and the add cannot
+overflow 12 bits. The result fits in 8 bits exactly when r[11:7] are all equal,
+and otherwise the port takes 127 or -128 by the sign r[11]. The frozen design
+uses only bits 20:13, so synthesis dropped bits 24:21 of its stage 6 registers
+and the stage 5 bits that only they need, and the ECO adds them back together
+with bit 12. ``eco/dpd_rounding.patch`` holds the RTL change, and
 ``tests/cases/rounding`` the bench cases that the model writes for it
 (``model/cases.py --rounding``).
+
+The interface document's examples pass through stage 7 of the ECO as follows.
+
+.. list-table:: Stage 7 of the rounding ECO
+   :header-rows: 1
+
+   * - u
+     - u[24:13]
+     - u[12]
+     - r
+     - r[11:7]
+     - o
+   * - 4,096
+     - 0
+     - 1
+     - 1
+     - 00000
+     - 1
+   * - -4,096
+     - -1
+     - 1
+     - 0
+     - 00000
+     - 0
+   * - 168,900
+     - 20
+     - 1
+     - 21
+     - 00000
+     - 21
+   * - -96,600
+     - -12
+     - 0
+     - -12
+     - 11111
+     - -12
+   * - 1,046,528
+     - 127
+     - 1
+     - 128
+     - 00001
+     - 127 (saturated)
+   * - 1,228,800
+     - 150
+     - 0
+     - 150
+     - 00001
+     - 127 (saturated)
+   * - -1,228,800
+     - -150
+     - 0
+     - -150
+     - 11110
+     - -128 (saturated)
+   * - -1,075,200
+     - -132
+     - 1
+     - -131
+     - 11110
+     - -128 (saturated)
+
+The ECO is a patch of the registers whose next state changes and of the new
+ones. An equivalence run of the frozen synthesis against the changed one
+(``make eco-equiv``) pairs only ports, registers and memory pins, by instance
+name, and lists per lane the registers proven equal, unproven, new and
+removed. The patch (``eco/patch.tcl``) copies the fan-in cones of the unproven
+and new registers from the changed synthesis, bounded by registers and the
+table output, and sweeps what becomes dead. A new flop takes the scan chain
+position and clock net of the nearest existing bit of the same register, and
+the new port cones take the core reset from the leaf of its buffer tree that
+fed the old ones.
 
 Capture
 -------

@@ -31,7 +31,7 @@ $(ECO_DIR)/place.hash: FORCE
 	@$(call hash_inputs,flow/settings.tcl eco/place.tcl constraints/func.sdc)
 
 $(ECO_DIR)/route.hash: FORCE
-	@$(call hash_inputs,flow/settings.tcl eco/route.tcl constraints/func.sdc)
+	@$(call hash_inputs,flow/settings.tcl eco/route.tcl eco/crossing_nets.py constraints/func.sdc)
 
 $(ECO_DIR)/finish.hash: FORCE
 	@$(call hash_inputs,flow/settings.tcl flow/finish.tcl flow/picture.py constraints/func.sdc constraints/crossings.tcl)
@@ -53,11 +53,15 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/rtl.stamp
 	mkdir -p $(ECO_LOG_DIR)
 	$(ECO_ENV) RTL_FILES="$(ECO_RTL)" yosys -q -c flow/synth.tcl -l $(ECO_LOG_DIR)/1_synth.log
 
+# Registers whose next state changes, and new ones, from the equivalence of
+# the frozen and the changed synthesis
+include eco/equiv.mk
+
 # Functional patch, placement and repair, routing of the touched nets
 eco-patch: $(ECO_DIR)/eco_patch.odb
-$(ECO_DIR)/eco_patch.odb: $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb $(ECO_DIR)/patch.hash
+$(ECO_DIR)/eco_patch.odb: $(ECO_DIR)/1_synth.v $(ECO_DIR)/equiv/registers.txt $(BUILD_DIR)/6_final.odb $(ECO_DIR)/patch.hash
 	$(ECO_ENV) $(OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_patch.log
-$(ECO_REPORT_DIR)/scan_chains.txt $(ECO_REPORT_DIR)/scan_order.txt $(ECO_REPORT_DIR)/frozen_except.toml: $(ECO_DIR)/eco_patch.odb
+$(ECO_REPORT_DIR)/scan_chains.txt $(ECO_REPORT_DIR)/scan_order.txt $(ECO_REPORT_DIR)/frozen_except.toml $(ECO_REPORT_DIR)/eco_patch_counts.txt: $(ECO_DIR)/eco_patch.odb
 
 eco-place: $(ECO_DIR)/eco_place.odb
 $(ECO_DIR)/eco_place.odb: $(ECO_DIR)/eco_patch.odb $(ECO_DIR)/place.hash
@@ -65,6 +69,8 @@ $(ECO_DIR)/eco_place.odb: $(ECO_DIR)/eco_patch.odb $(ECO_DIR)/place.hash
 
 eco-route: $(ECO_DIR)/5_route.odb
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_place.odb $(ECO_DIR)/route.hash
+	openroad -python -no_splash eco/crossing_nets.py $(BUILD_DIR)/6_final.odb $< $(ECO_REPORT_DIR)/eco_crossing_nets.txt 2>&1 \
+		| tee $(ECO_LOG_DIR)/eco_crossing_nets.log
 	$(ECO_ENV) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco_route.log
 
 # Fill, final database, netlist, DEF, SPEF, GDS and picture, by the closed
@@ -106,7 +112,7 @@ eco-signoff: eco-finish eco-views
 
 eco-own-checks:
 	status=0; \
-	for check in eco-frozen-except eco-changes eco-test-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates eco-memory-clocks; do \
+	for check in eco-equiv eco-test-equiv eco-stage7 eco-frozen-except eco-changes eco-test-changes eco-dpd-slack eco-targets eco-scan-sim eco-test-scan-sim eco-fourstate eco-fourstate-gates eco-memory-clocks; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -125,7 +131,7 @@ eco-test-changes: $(BUILD_DIR)/6_final.odb
 # Setup slack of predistortion stages 5 to 7 after the change, at SS on the
 # ECO's routed layout: each must be positive
 eco-dpd-slack: $(ECO_DIR)/6_final.odb
-	$(ECO_ENV) DPD_NEEDED=0 $(OPENROAD) flow/report_dpd_slack.tcl 2>&1 | tee $(ECO_LOG_DIR)/dpd_slack.log
+	set -o pipefail; $(ECO_ENV) $(OPENROAD) eco/report_dpd_slack.tcl 2>&1 | tee $(ECO_LOG_DIR)/dpd_slack.log
 
 # Vt mix, filter-to-port latency and port-register clock arrivals of the ECO
 $(ECO_TARGET_DIR)/final_%.json: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef flow/report_targets.tcl
@@ -147,6 +153,12 @@ eco-test-scan-sim: $(ECO_DIR)/6_final.v $(ECO_REPORT_DIR)/scan_chains.txt
 		cat $(ECO_DIR)/scan/broken.txt; echo "the scan simulation passed a netlist with a cut chain"; exit 1; fi
 	cat $(ECO_DIR)/scan/broken.txt
 	test "$$(awk '/^chain/ && /FAIL/ {print $$2}' $(ECO_DIR)/scan/broken.txt)" = 0
+
+# Stage 7 of the changed RTL against the rounding formula for every sum, and
+# the same with ties going down planted, which must fail
+.PHONY: eco-stage7
+eco-stage7:
+	bash tests/eco/stage7/run.sh --selftest
 
 # Four-state reset run of the changed RTL
 eco-fourstate: $(ECO_DIR)/rtl.stamp

@@ -1,38 +1,64 @@
 # Rounding ECO, step 1: the functional patch on the signed-off database
 #
 # No tool computes a functional patch, so the changed RTL is synthesized with
-# the frozen settings and, in each predistortion lane, the fan-in cones of the
-# registers of stages 5 to 7 are copied from that netlist into the signed-off
-# database. Registers keep their names in both netlists, which ties the cones
-# to the database: a cone starts at the D pins of the lane's stage 5 to 7
-# registers and stops at any register or SRAM output and at the lane's edge,
-# where a cell of another unit (the reset synchronizer's test bypass) drives
-# it. The old cones are then dead and are swept. Fillers are taken out here and put back at the end.
+# the frozen settings and the registers whose next state differs, or which are
+# new, are taken from the equivalence run of the two syntheses
+# (build/eco/equiv/registers.txt). Only their fan-in cones are copied from the
+# changed netlist into the signed-off database. A cone starts at the D pin of
+# such a register and stops at any register or SRAM output and at the lane's
+# edge. Registers keep their names in both netlists, which ties the cones to
+# the database. Cells left without loads are swept. Fillers are taken out here
+# and put back at the end.
 source flow/settings.tcl
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
 set start_dir $::env(START_DIR)
 
-# Registers of stages 5 to 7: every register of the lane but those of the
-# power, address and Booth stages, the table path and the valid pipeline
-set kept_registers {booth_* memory_* sample_* square_* table_* valid_* u_table.*}
 set lanes {}
 foreach chain {0 1} {
     foreach lane {0 1 2} {
         lappend lanes u_dpd${chain}_$lane
     }
 }
+
+# Changed and new registers
+set changed [dict create]
+set input [open $build_dir/equiv/registers.txt]
+while {[gets $input line] >= 0} {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    if {[llength $line] != 3} {
+        error "registers.txt: cannot read '$line'"
+    }
+    lassign $line group status name
+    if {$status ni {equal unproven new removed}} {
+        error "registers.txt: unknown status in '$line'"
+    }
+    if {$status ni {unproven new}} continue
+    if {$group ni $lanes} {
+        error "$name outside the predistortion lanes changes ($status), which the patch does not cover"
+    }
+    dict set changed $name [list $group $status]
+}
+close $input
 proc changed_register {name} {
-    global kept_registers
-    if {![regexp {^(u_dpd[01]_[0-2])\.(.*)$} $name -> lane local]} {
-        return ""
+    global changed
+    set name [string map {\\ {}} $name]
+    if {[dict exists $changed $name]} {
+        return [lindex [dict get $changed $name] 0]
     }
-    foreach pattern $kept_registers {
-        if {[string match $pattern $local]} {
-            return ""
-        }
+    return ""
+}
+
+# Register group, for the counts
+proc register_group {name status} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {\.port_[iq]} $name]} {
+        return port
     }
-    return $lane
+    if {[regexp {_6\[} $name]} {
+        return "stage 6 $status"
+    }
+    return "stage 5 $status"
 }
 
 # Cones in the changed netlist
@@ -58,16 +84,23 @@ proc is_register {inst} {
 set registers [dict create]
 set cells [dict create]
 set sources [dict create]
+set cell_group [dict create]
+set found 0
 foreach inst [$synth_block getInsts] {
     set lane [changed_register [$inst getName]]
-    if {$lane eq "" || ![is_register $inst]} continue
+    if {$lane eq ""} continue
+    if {![is_register $inst]} {
+        error "[$inst getName] is listed as a register but is not one in the changed netlist"
+    }
+    incr found
+    set group [register_group [$inst getName] [lindex [dict get $changed [string map {\\ {}} [$inst getName]]] 1]]
     set pins {}
     foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
             lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
         }
     }
-    dict set registers $lane [$inst getName] [list [[$inst getMaster] getName] $pins]
+    dict set registers $lane [$inst getName] [list [[$inst getMaster] getName] $pins $group]
     set queue [list [[$inst findITerm D] getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -94,10 +127,17 @@ foreach inst [$synth_block getInsts] {
             }
         }
         dict set cells $lane [$cell getName] [list [[$cell getMaster] getName] $pins]
+        dict set cell_group $lane [$cell getName] $group
     }
 }
+if {$found != [dict size $changed]} {
+    error "[dict size $changed] changed registers listed, $found of them in the changed netlist"
+}
 foreach lane $lanes {
-    puts [format "%s: %d registers of stages 5 to 7, %d cone cells, %d nets into the cones" $lane \
+    if {![dict exists $registers $lane]} {
+        error "$lane has no changed register"
+    }
+    puts [format "%s: %d changed or new registers, %d cone cells, %d nets into the cones" $lane \
         [dict size [dict get $registers $lane]] [dict size [dict get $cells $lane]] [dict size [dict get $sources $lane]]]
 }
 
@@ -106,7 +146,6 @@ set db [odb::dbDatabase_create]
 odb::read_db $db $start_dir/6_final.odb
 set block [[$db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
-set scan_enable [$block findNet scan_en]
 set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 set removed_fill 0
@@ -128,15 +167,40 @@ proc eco_name {lane name} {
 
 # The lane's nets: a cone's internal net is created once, a net that enters
 # it is the database's net on the same register or SRAM pin.
-# A net from outside the lane (the core reset) is first joined as it is, and
-# noted. After the sweep, the new cells' loads on it move behind a buffer of
-# the lane's own, so that repair can buffer them without touching the locked
-# cells of that net. Doing it after the sweep leaves the swept cells the same
-# as without the buffer. The buffer taps the net's buffer tree where a driver
-# stands nearest the lane's port registers, because the root already spans
-# the die.
-proc edge_buffer {lane net new_cells} {
-    global block db
+# A net from outside the lane (the core reset) is taken from the leaf of its
+# buffer tree that already feeds the lane's old port cones, so the new loads
+# add no buffer level to the reset path. Without such a leaf the nearest one
+# with loads in the lane is used.
+proc old_port_cone {lane} {
+    global block changed
+    set cone [dict create]
+    set queue {}
+    dict for {name entry} $changed {
+        if {[lindex $entry 0] ne $lane || [lindex $entry 1] ne "unproven"} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} continue
+        lappend queue [[$inst findITerm D] getNet]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$cell getName]]} continue
+        dict set cone [$cell getName] 1
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend queue [$term getNet]
+            }
+        }
+    }
+    return $cone
+}
+
+proc lane_tap {lane root} {
+    global block
     set x 0
     set y 0
     set count 0
@@ -151,51 +215,54 @@ proc edge_buffer {lane net new_cells} {
     set x [expr {$x / $count}]
     set y [expr {$y / $count}]
 
-    set tap $net
-    set nearest ""
-    set queue [list $net]
+    set tree {}
+    set queue [list $root]
     while {[llength $queue]} {
-        set queue [lassign $queue candidate]
-        set driver [$candidate getFirstOutput]
-        if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
-            lassign [[$driver getInst] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-                set tap $candidate
-            }
-        }
-        foreach term [$candidate getITerms] {
+        set queue [lassign $queue net]
+        lappend tree $net
+        foreach term [$net getITerms] {
             set inst [$term getInst]
-            if {[$term isInputSignal] && [$inst isPlaced] && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
 
-    set loads {}
-    foreach term [$net getITerms] {
-        if {[dict exists $new_cells [[$term getInst] getName]]} {
-            lappend loads $term
+    global old_cones
+    set cone [dict get $old_cones $lane]
+    foreach rule {cone lane} {
+        set best ""
+        set nearest ""
+        foreach net $tree {
+            set used 0
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set name [[$term getInst] getName]
+                if {($rule eq "cone" && [dict exists $cone $name]) || ($rule eq "lane" && [string match $lane.* $name])} {
+                    set used 1
+                    break
+                }
+            }
+            if {!$used} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set distance 0
+            } else {
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            }
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set best $net
+            }
+        }
+        if {$best ne ""} {
+            puts [format "%s takes %s from %s, the leaf that feeds its old %s, %.1f um from its port registers" \
+                $lane [$root getName] [$best getName] [expr {$rule eq "cone" ? "port cones" : "cells"}] [expr {$nearest / 1000.0}]]
+            return $best
         }
     }
-    if {[llength $loads] == 0} {
-        return ""
-    }
-    set name $lane.eco_edge_[string map {. _} [$net getName]]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
-    # The net takes another name than the buffer, since a netlist cannot give
-    # a cell and a wire the same name
-    set output [odb::dbNet_create $block ${name}_y]
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $output
-    foreach term $loads {
-        $term disconnect
-        $term connect $output
-    }
-    puts [format "%s taps %s at %.1f um from its port registers and drives %d new loads" \
-        $name [$tap getName] [expr {$nearest / 1000.0}] [llength $loads]]
-    return $name
+    error "no leaf of [$root getName] reaches $lane"
 }
 
 proc lane_net {lane name} {
@@ -218,6 +285,7 @@ proc lane_net {lane name} {
                 set net [odb::dbNet_create $block [eco_name $lane $name]]
                 [$inst findITerm $pin] connect $net
             } elseif {![string match $lane.* $inst_name]} {
+                set net [lane_tap $lane $net]
                 dict set outside_nets $lane [$net getName] 1
             }
         }
@@ -228,8 +296,9 @@ proc lane_net {lane name} {
     return $net
 }
 
-# Scan: new flops join their lane's chain just ahead of the old flop with the
-# nearest bit of the same register, and the chain reports are rewritten.
+# Scan: a new flop joins its lane's chain just ahead of the old flop with the
+# nearest bit of the same register, and takes that flop's clock and scan
+# enable nets. The chain reports are rewritten.
 proc read_scan_order {file_name} {
     set order [dict create]
     set input [open $file_name]
@@ -252,20 +321,29 @@ proc chain_of {name} {
     error "$name is on no scan chain"
 }
 
-# Oldest neighbour of a new register: the same register's nearest bit that the
-# database holds
+# Nearest bit of the same register that the database holds, below or above;
+# a new bit 12 of a stage 6 sum has only bits above it
 proc neighbour {name} {
     global block
     if {![regexp {^(.*)\\\[([0-9]+)\\\](.*)$} $name -> base bit tail]} {
         error "$name is not a bit of a register"
     }
-    for {set other [expr {$bit - 1}]} {$other >= 0} {incr other -1} {
-        set inst [$block findInst "$base\\\[$other\\\]$tail"]
-        if {$inst ne "NULL"} {
-            return $inst
+    for {set step 1} {$step < 64} {incr step} {
+        foreach other [list [expr {$bit - $step}] [expr {$bit + $step}]] {
+            if {$other < 0} continue
+            set inst [$block findInst "$base\\\[$other\\\]$tail"]
+            if {$inst ne "NULL"} {
+                return $inst
+            }
         }
     }
-    error "no older bit of $name in the database"
+    error "no other bit of $name in the database"
+}
+
+# Old port cones, read before any register is rewired
+set old_cones [dict create]
+foreach lane $lanes {
+    dict set old_cones $lane [old_port_cone $lane]
 }
 
 set changes [open $report_dir/eco_patch.txt w]
@@ -302,7 +380,7 @@ foreach lane $lanes {
             set inst [odb::dbInst_create $block $twin $name]
             dict set new_cells $lane $name 1
             [$inst findITerm CLK] connect [[$old findITerm CLK] getNet]
-            [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm SE] connect [[$old findITerm SE] getNet]
             lappend new_flops $name [$old getName]
             lappend added_registers $name
             puts $changes "added register $name ([$twin getName]) beside [$old getName]"
@@ -406,18 +484,37 @@ foreach net [$block getNets] {
         incr empty
     }
 }
-# Edge buffers, after the sweep
-dict for {lane nets} $outside_nets {
-    foreach net_name [lsort [dict keys $nets]] {
-        set name [edge_buffer $lane [$block findNet $net_name] [dict get $new_cells $lane]]
-        if {$name ne ""} {
-            puts $changes "added edge buffer $name on $net_name"
-        }
-    }
-}
-
 close $changes
 puts "Rewired $rewired registers, added [llength $added_registers] of them, copied $copied cone cells, swept $swept dead cells and $empty empty nets"
+
+# Counts by lane and register group
+set counts [dict create]
+dict for {lane entries} $registers {
+    dict for {name entry} $entries {
+        set group [lindex $entry 2]
+        if {[lsearch -exact $added_registers $name] >= 0} {
+            dict incr counts "$lane {$group} registers"
+        }
+    }
+    dict for {name group} [dict get $cell_group $lane] {
+        dict incr counts "$lane {$group} cells"
+    }
+}
+foreach name $swept_cells {
+    set lane top
+    regexp {^(u_dpd[01]_[0-2])\.} $name -> lane
+    dict incr counts "$lane swept cells"
+}
+set report [open $report_dir/eco_patch_counts.txt w]
+puts $report [format "%-10s %-18s %-10s %6s" lane group kind count]
+foreach key [lsort -dictionary [dict keys $counts]] {
+    lassign $key lane group kind
+    puts $report [format "%-10s %-18s %-10s %6d" $lane $group $kind [dict get $counts $key]]
+}
+puts $report [format "%-10s %-18s %-10s %6d" all all added [expr {[llength $added_registers] + $copied}]]
+puts $report [format "%-10s %-18s %-10s %6d" all all removed $swept]
+close $report
+puts [exec cat $report_dir/eco_patch_counts.txt]
 
 # The frozen table of the ECO's sign-off names the registers that gain new
 # bits, which join the clock tree, and each swept cell. Its patterns may hold

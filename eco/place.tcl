@@ -37,22 +37,50 @@ proc report_corners {file_name} {
     puts [exec cat $file_name]
 }
 
-# Worst setup slack into each stage of the predistortion lanes; stage 7 is
-# timed from the stage 6 registers, since the reset reaches the port
-# registers by another path
+# Worst setup slack into each stage of the predistortion lanes, with the
+# registers that the patch added apart from the kept ones; stage 7 is timed
+# from the stage 6 registers, since the reset reaches the port registers by
+# another path
+set added [dict create]
+set input [open $build_dir/equiv/registers.txt]
+while {[gets $input line] >= 0} {
+    if {[llength $line] == 3 && [lindex $line 1] eq "new"} {
+        dict set added [lindex $line 2] 1
+    }
+}
+close $input
+
+proc split_pins {pattern} {
+    global added
+    set kept {}
+    set new {}
+    foreach pin [get_pins $pattern] {
+        regsub {/[^/]*$} [string map {\\ {}} [get_full_name $pin]] "" name
+        if {[dict exists $added $name]} {
+            lappend new $pin
+        } else {
+            lappend kept $pin
+        }
+    }
+    return [list $kept $new]
+}
+
 proc report_stages {file_name} {
     set report [open $file_name w]
-    foreach {stage from to} {
-        5 {}                  {u_dpd*.*_5*/D u_dpd*.imaginary_level_1*/D}
-        6 {}                  u_dpd*.sum_*_6*/D
-        7 u_dpd*.sum_*_6*/CLK u_dpd*.port_*/D
-    } {
+    lassign [split_pins {u_dpd*.*_5*/D u_dpd*.imaginary_level_1*/D}] stage5_kept stage5_new
+    lassign [split_pins u_dpd*.sum_*_6*/D] stage6_kept stage6_new
+    foreach {stage from to} [list \
+        "5 kept" {} $stage5_kept \
+        "5 new" {} $stage5_new \
+        "6 kept" {} $stage6_kept \
+        "6 new" {} $stage6_new \
+        7 [get_pins u_dpd*.sum_*_6*/CLK] [get_pins u_dpd*.port_*/D]] {
         if {$from eq ""} {
-            set path [find_timing_paths -to [get_pins $to] -path_delay max -group_path_count 1]
+            set path [find_timing_paths -to $to -path_delay max -group_path_count 1]
         } else {
-            set path [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max -group_path_count 1]
+            set path [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
         }
-        puts $report [format "stage %d  worst setup slack %7.1f ps at %s" $stage \
+        puts $report [format "stage %-7s worst setup slack %7.1f ps at %s" $stage \
             [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
     close $report
@@ -66,6 +94,7 @@ proc report_stages {file_name} {
 # new cell, since estimated wires would only move slack that the routed
 # design has already met.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set locked {}
 set held_cells {}
 set movable 0
@@ -98,8 +127,66 @@ foreach net [$block getNets] {
 }
 puts "[llength $locked] cells locked, $movable to place, [llength $held_nets] nets held"
 
-# New cells
-global_placement -skip_io -density 0.7
+# Room beside stages 5 to 7
+#
+# The new cells of a lane go into the free sites inside the box of its kept
+# stage 5 to 7 registers. If they fill more than the free area there, they
+# spread away from the stage 5 flops that drive both adders.
+set room [open $report_dir/eco_room.txt w]
+puts $room [format "%-10s %10s %10s %10s %6s" lane box_um2 free_um2 new_um2 fill]
+set crowded 0
+foreach chain {0 1} {
+    foreach lane {0 1 2} {
+        set lane u_dpd${chain}_$lane
+        set box {}
+        set new_area 0.0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match $lane.* $name]} continue
+            if {![$inst isPlaced]} {
+                set master [$inst getMaster]
+                set new_area [expr {$new_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            } elseif {[regexp {\.(ii|iq|qi|qq)_(sum|carry)_5|\.imaginary_level_1|\.sum_[iq]_6|\.port_[iq]} $name]} {
+                set bounds [$inst getBBox]
+                if {$box eq ""} {
+                    set box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+                } else {
+                    lassign $box x0 y0 x1 y1
+                    set box [list [expr {min($x0, [$bounds xMin])}] [expr {min($y0, [$bounds yMin])}] \
+                        [expr {max($x1, [$bounds xMax])}] [expr {max($y1, [$bounds yMax])}]]
+                }
+            }
+        }
+        lassign $box x0 y0 x1 y1
+        set used 0.0
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set bounds [$inst getBBox]
+            set width [expr {min($x1, [$bounds xMax]) - max($x0, [$bounds xMin])}]
+            set height [expr {min($y1, [$bounds yMax]) - max($y0, [$bounds yMin])}]
+            if {$width > 0 && $height > 0} {
+                set used [expr {$used + double($width) * $height}]
+            }
+        }
+        set box_area [expr {double($x1 - $x0) * ($y1 - $y0) / ($dbu * $dbu)}]
+        set free [expr {$box_area - $used / ($dbu * $dbu)}]
+        set fill [expr {$free > 0 ? $new_area / $free : 99.0}]
+        if {$fill > 1.0} {
+            incr crowded
+        }
+        puts $room [format "%-10s %10.1f %10.1f %10.1f %5.0f%%" $lane $box_area $free $new_area [expr {100.0 * $fill}]]
+    }
+}
+close $room
+puts [exec cat $report_dir/eco_room.txt]
+if {$crowded} {
+    puts "WARNING: $crowded lanes have less free area beside stages 5 to 7 than their new cells"
+}
+
+# New cells, at the closed flow's placement density, since at 0.7 they
+# crowded the sites between routed cells and left the router thousands of M2
+# shorts
+global_placement -skip_io -density 0.62
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

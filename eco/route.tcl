@@ -1,10 +1,10 @@
 # Rounding ECO, step 3: routing of the nets that the change touched
 #
 # A net keeps its signed-off wires if it connects the same pins of the same
-# cells, in the same places, as in the signed-off database. Every other net
-# loses its wires, and the global router gives guides to all, so that the
-# detailed router only has to route the touched nets and repair what they
-# crowd.
+# cells, in the same places, as in the signed-off database, and runs over no
+# new cell. Every other net loses its wires, and the global router gives
+# guides to all, so that the detailed router only has to route the touched
+# nets and repair what they crowd.
 source flow/settings.tcl
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
@@ -41,6 +41,19 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
+# Nets whose M1 or M2 wires cover a new cell (eco/crossing_nets.py) are
+# routed again as well. Left in place, they cover the new cells' pins, and
+# the search and repair that follows rips up signed-off nets far beyond the
+# change.
+set crossing [dict create]
+set input [open $report_dir/eco_crossing_nets.txt]
+while {[gets $input name] >= 0} {
+    if {$name ne ""} {
+        dict set crossing $name 1
+    }
+}
+close $input
+
 set start [odb::dbDatabase_create]
 odb::read_db $start $start_dir/6_final.odb
 set start_block [[$start getChip] getBlock]
@@ -50,7 +63,8 @@ set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set old [$start_block findNet [$net getName]]
-    if {$old ne "NULL" && [$net getWire] ne "NULL" && [net_signature $net] eq [net_signature $old]} {
+    if {$old ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $crossing [$net getName]] \
+            && [net_signature $net] eq [net_signature $old]} {
         incr kept
         continue
     }

@@ -34,6 +34,7 @@ done
 step fourstate bash tests/fourstate/run.sh --selftest
 step power-activity make power-activity
 step eco-unit bash tests/eco/run.sh
+step eco-stage7 bash tests/eco/stage7/run.sh --selftest
 
 # Rounding change, top-level bench
 step eco-rtl make eco-rtl
@@ -54,6 +55,7 @@ step test-check-floorplan make test-check-floorplan
 step targets-synth make targets-synth THREADS="$threads"
 step targets-floorplan make targets-floorplan THREADS="$threads"
 step test-check-targets make test-check-targets
+step eco-equiv make eco-synth eco-equiv eco-test-equiv THREADS="$threads"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -14,7 +14,7 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the rounding change replaces the logic of stages 5 to 7 in each of the six predistortion lanes: the old cones are swept and the stage 5 to 7 registers may be resized, moved or added; signoff/txdfe_eco.except.toml names them"
+reason = "the rounding change reaches the port registers of the six predistortion lanes and adds the stage 5 and 6 register bits that the rounding needs: the cones of the port registers and of the new registers are copied in, the old port cones are swept, and the registers that gain bits join the clock tree; signoff/txdfe_eco.except.toml names them"
 
 # The ECO's bench runs carry the rounding cases in their names
 [power]

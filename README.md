@@ -30,9 +30,8 @@ are routed again.
 | 1.0 | ce27c5e | release-1: `make signoff THREADS=8` from a fresh clone of 819fa44, whose flow inputs equal ce27c5e's (`runs/release-1.rst`) | both designs, SIGNOFF PASS (28 and 29 checks), `signoff run --release` passed on both, own checks passed |
 | 1.1 | 4453aa2 | release-1.1: `make signoff THREADS=8` from a fresh clone of fac13d0, the ECO's sign-off on 4453aa2 (`runs/release-1.1.rst`) | both designs with the power goal (88.6 and 89.6 mW), SIGNOFF PASS (27 and 28 checks), own checks passed; `signoff run --release` on its databases passed on both (29 and 30, lock and record compared) |
 
-The table is the record of each release; the commit of 1.0 also carries the
-tag `v1.0` in the working repository, which a clone need not have. Release
-1.1 is the power recovery: workload power at TT at most 92.0 mW in both
+The table is the record of each release, and a release is named by its
+commit. Release 1.1 is the power recovery: workload power at TT at most 92.0 mW in both
 designs, with every target of 1.0 kept. Its RTL freeze is commit d18dcae
 (the capture memories and block buffers gate their own clocks); fac13d0
 adds the clock tree's far-leaf step to the flow.
@@ -149,14 +148,16 @@ Python 3 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: model self-tests, unit benches, the rounding patch's unit test, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's RTL bench against the rounding cases and the frozen RTL's miss of them, four-state run, the memory and gate activity run, flow through placement, `signoff run --early`, floorplan and target checks |
+| `.ci/run` (runs `make ci`) | the test command: model self-tests, unit benches, the rounding patch's unit test, the exhaustive stage 7 test of the patched RTL and its planted fault, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's RTL bench against the rounding cases and the frozen RTL's miss of them, four-state run, the memory and gate activity run, flow through placement, `signoff run --early`, floorplan and target checks, the register equivalence of the two syntheses and its planted fault |
 | `make synth floorplan scan place` | flow stages; each saves its database under `build/flow/` and restarts only when its inputs' content changes |
 | `make signoff THREADS=8` | both designs to GDS with their hand-off views, `signoff run --record` on `signoff/txdfe.toml` and `signoff/txdfe_eco.toml`, and the project's own checks of both |
 | `make route recover finish` | the frozen design's routing, its power recovery (threshold-voltage swaps on paths with slack, `flow/recover.tcl`, report in `build/flow/reports/recover.txt`) and fill, GDS and extraction |
 | `make finish views` | the frozen design to GDS and its hand-off views in `build/flow/views/` |
 | `make eco-finish eco-views` | the rounding ECO on `build/flow/6_final.odb`, stage by stage (`eco-synth`, `eco-patch`, `eco-place`, `eco-route`), and its views in `build/eco/views/` |
 | `make own-checks` | the frozen design's own checks: target checks (SLVT share, latency, port clocks), scan shift, four-state runs of the RTL and the routed netlist, floorplan checks, the gated memories' clocks (`memory-clocks`), each with its planted fault |
-| `make eco-own-checks` | the ECO's own checks: its except list, the change report and its planted faults, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state runs of the patched RTL and the routed netlist, the gated memories' clocks |
+| `make eco-equiv`, `make eco-test-equiv` | the frozen synthesis against the changed one, cut at every register and macro and paired by instance name: registers proven equal, unproven, new and removed per lane in `build/eco/equiv/registers.txt`, which the patch reads; the same with a one-bit change planted in a stage 6 register must fail |
+| `make eco-stage7` | stage 7 of the patched RTL against the specification's rounding formula for every sum from -2^23 to 2^23, and with ties going down planted, which must fail |
+| `make eco-own-checks` | the ECO's own checks: the register equivalence and its planted fault, the exhaustive stage 7 test, its except list, the change report and its planted faults, stages 5 to 7 slack, SLVT share, latency and port clocks, scan shift, four-state runs of the patched RTL and the routed netlist, the gated memories' clocks |
 | `make power-activity`, `make gating-coverage` | share of workload cycles in which each memory is accessed and each clock gate is open (RTL, workload run); flops and memories behind a gate by unit (routed database) |
 | `scripts/power_breakdown.py` | power by group and by unit from a sign-off run's power tables, with the activity and gating tables (`runs/power-1.0.rst`, `runs/release-1.1.rst`) |
 | `make eco-port-path` | the worst path into the predistortion port registers, stage by stage, before and after the rounding ECO |
