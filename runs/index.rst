@@ -172,3 +172,21 @@ is not judged. Area is standard-cell area without macros.
      - 0
      - 0
      - 57,469 / 7,687
+   * - eco-3, 1.2 patch on release-1.1's database, placement density 0.7 (`release-1.2 <release-1.2.rst>`_)
+     - not committed: 29491d8's ``eco/`` at density 0.7 and without the crossing nets
+     - detailed route, stopped (DRT-1231 in the third pass, 2,609 violations after the second)
+     - +3.6 (placement)
+     - 0
+     - +5.7 (FF, placement)
+     - 0
+     -
+     - 61,012 / 8,123
+   * - eco-4, 1.2 patch on release-1.1's database (`release-1.2 <release-1.2.rst>`_)
+     - 29491d8
+     - GDS, signoff run: all but ``record`` (1.1's figures) pass, 91.6 mW
+     - +16.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 61,012 / 8,123

@@ -16,10 +16,12 @@ Two designs are handed off with the same outline, pins, macro placement and
 port budgets: the **frozen design**, whose predistortion output truncates, and
 the **rounding ECO**, which rounds to nearest (ties up) and saturates in all
 six predistortion lanes. The ECO is made on the frozen design's signed-off
-database (`eco/`): the changed logic of stages 5 to 7 of each lane is copied in
-from a synthesis of the patched RTL, placed into the free sites beside the
-lanes with every signed-off cell locked, repaired, and only the touched nets
-are routed again.
+database (`eco/`) as a small patch: an equivalence run of the frozen and the
+patched synthesis finds the registers whose next state changes (the 16 port
+registers of each lane) and the new ones (30 per lane), only their fan-in
+cones are copied in from the patched synthesis, placed into the free sites
+beside the lanes with every signed-off cell locked, and only the touched nets,
+and the signed-off nets whose low wires cover a new cell, are routed again.
 
 ![routed layout of the rounding ECO (release-1.1)](runs/eco.png)
 
@@ -29,44 +31,75 @@ are routed again.
 |---|---|---|---|
 | 1.0 | ce27c5e | release-1: `make signoff THREADS=8` from a fresh clone of 819fa44, whose flow inputs equal ce27c5e's (`runs/release-1.rst`) | both designs, SIGNOFF PASS (28 and 29 checks), `signoff run --release` passed on both, own checks passed |
 | 1.1 | 4453aa2 | release-1.1: `make signoff THREADS=8` from a fresh clone of fac13d0, the ECO's sign-off on 4453aa2 (`runs/release-1.1.rst`) | both designs with the power goal (88.6 and 89.6 mW), SIGNOFF PASS (27 and 28 checks), own checks passed; `signoff run --release` on its databases passed on both (29 and 30, lock and record compared) |
+| 1.2 | 29491d8 | release-1.2: `make signoff THREADS=8` from a fresh clone of 29491d8 (running when this row was written) | the rounding ECO as a small patch; until release-1.2 lands, the working run eco-4 (`runs/release-1.2.rst`) |
 
 The table is the record of each release, and a release is named by its
 commit. Release 1.1 is the power recovery: workload power at TT at most 92.0 mW in both
 designs, with every target of 1.0 kept. Its RTL freeze is commit d18dcae
 (the capture memories and block buffers gate their own clocks); fac13d0
-adds the clock tree's far-leaf step to the flow.
+adds the clock tree's far-leaf step to the flow. Release 1.2 makes the same
+rounding change at the ports as a patch of only the registers whose function
+changes and the registers that are new, on the unchanged frozen design.
 
 ## Targets and results
 
-Both designs: release-1.1, `make signoff THREADS=8` from a fresh clone of
-commit fac13d0 with an empty build folder, the ECO's sign-off on commit
-4453aa2 (its regenerated except list; nothing rebuilt): SIGNOFF PASS on both
-configurations with the power goal, and every own check passed
-(`runs/release-1.1.rst`). Release 1.0's figures are in `runs/release-1.rst`.
-Records are in `runs/`.
+Frozen design: release-1.1, `make signoff THREADS=8` from a fresh clone of
+commit fac13d0 with an empty build folder, SIGNOFF PASS with the power goal
+and every own check passed (`runs/release-1.1.rst`). Rounding ECO: eco-4,
+the 1.2 patch of commit 29491d8 made by `make eco-finish` on release-1.1's
+frozen database, with `signoff run` on it (every check passed but `record`,
+which compares with 1.1's recorded ECO figures) and every own check passed
+(`runs/release-1.2.rst`). Release 1.0's figures are in `runs/release-1.rst`, 1.1's ECO in
+`runs/release-1.1.rst`. Records are in `runs/`.
 
-| target (specification) | frozen design (release-1.1) | rounding ECO (release-1.1) | check |
+| target (specification) | frozen design (release-1.1) | rounding ECO (eco-4, 1.2 patch) | check |
 |---|---|---|---|
-| workload power at TT at most 92.0 mW (release 1.1) | 88.6 mW (104.8 in 1.0) | 89.6 mW (105.6 in 1.0) | signoff power and goals |
-| core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +16.0 ps at SS (+106.8 TT, +155.0 FF); +578 ps in shift mode | +15.1 ps at SS (+107.4 TT, +155.7 FF); +578 ps in shift mode | signoff slack |
-| hold at SS and FF, 8 ps uncertainty | +29.1 ps SS, +9.7 ps FF | +22.7 ps SS, +6.1 ps FF | signoff slack |
+| workload power at TT at most 92.0 mW (release 1.1) | 88.6 mW (104.8 in 1.0) | 91.6 mW (89.6 in 1.1, whose patch replaced whole cones) | signoff power and goals |
+| core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +16.0 ps at SS (+106.8 TT, +155.0 FF); +578 ps in shift mode | +16.7 ps at SS (+108.9 TT, +156.7 FF); +578 ps in shift mode | signoff slack |
+| hold at SS and FF, 8 ps uncertainty | +29.1 ps SS, +9.7 ps FF | +30.6 ps SS, +10.2 ps FF | signoff slack |
 | control clock 250 MHz, asynchronous | 7 of 7 crossing items pass | 7 of 7 crossing items pass | signoff crossings |
 | 3 samples per cycle per chain, 3.52 Gsps bonded | 3.000 per cycle, 3.521 Gsps | 3.000 per cycle, 3.521 Gsps | signoff bench and goals, `workload` run |
 | FIR output to AFE port at most 8 cycles | 7 cycles on both chains | 7 cycles on both chains | `make targets-final`, `make eco-targets` |
-| SLVT at most 35% of cells | 7.5% placed (23.8% in 1.0) | 8.2% placed | same |
+| SLVT at most 35% of cells | 7.5% placed (23.8% in 1.0) | 9.5% placed | same |
 | die 189.216 x 127.440 um (24,113.0 to 24,114.5 um²), east and west short | 24,113.7 um², core 180.576 x 118.800 um | the same outline, pins and macros (frozen: 0 changes) | signoff goals, frozen; `make check-floorplan` |
 | signals on M1 to M7, M8 and M9 power | top signal layer M7 | top signal layer M7 | signoff routing |
-| static IR drop at most 3% per rail | 1.82% VDD, 1.28% VSS (estimate) | 1.83% VDD, 1.28% VSS (estimate) | signoff ir |
-| clock-pin slew (sign-off bar 60 ps at TT) | 32.8 ps at registers; 44 to 49 ps at the gated memories' pins | 34.9 ps at registers | signoff clocks; `make memory-clocks` |
-| port registers within 5% (42.6 ps) of their mean clock arrival | port skew 17.0 ps at SS | port skew 17.6 ps | signoff clocks, own target check |
+| static IR drop at most 3% per rail | 1.82% VDD, 1.28% VSS (estimate) | 1.84% VDD, 1.30% VSS (estimate) | signoff ir |
+| clock-pin slew (sign-off bar 60 ps at TT) | 32.8 ps at registers; 44 to 49 ps at the gated memories' pins | 46.4 ps at a new stage 5 flop on its neighbour bit's leaf | signoff clocks; `make memory-clocks` |
+| port registers within 5% (42.6 ps) of their mean clock arrival | port skew 17.0 ps at SS | port skew 18.8 ps | signoff clocks, own target check |
 | port budgets 384 / 554 ps and 2.0 ns | every port path meets its budget in both modes | every port path meets its budget in both modes | signoff slack |
-| about 50,000 cells, 14 SRAM macros | 48,908 cells at synthesis, 14 macros | 49,645 cells at synthesis; 14,212 cells added, 12,519 removed, none moved | signoff size, frozen |
-| full scan, 16 chains | 5,374 scan flops; shift through every chain passes, fails on a cut link | 168 new flops stitched in; the same shift and cut-link runs pass | `make scan-sim`, `make eco-scan-sim` |
+| about 50,000 cells, 14 SRAM macros | 48,908 cells at synthesis, 14 macros | 50,429 cells at synthesis; the patch adds 5,340 instances and removes 104 (26,731 changes in 1.1, at most 6,000 planned), none moved or resized | signoff size, frozen; `make eco-changes` |
+| full scan, 16 chains | 5,374 scan flops; shift through every chain passes, fails on a cut link | 180 new flops stitched in; the same shift and cut-link runs pass | `make scan-sim`, `make eco-scan-sim` |
 | DRC and LVS | 0 violations beyond the stock-block markers; LVS 7 of 7 | the same | signoff drc and lvs |
 | equivalence with the RTL's synthesis, gate-level simulation | pass | pass | signoff equiv, rtl, gatesim |
-| predistortion output | truncation, u[20:13] | round to nearest, ties up, then saturation | bench cases, `doc/interface.rst` |
+| predistortion output | truncation, u[20:13] | round to nearest, ties up, then saturation, in stage 7 | bench cases, `make eco-stage7`, `doc/interface.rst` |
+| predistortion stages 5 to 7 at SS after the change | | kept and new apart: stage 5 +199.2 / +419.9, stage 6 +215.5 / +83.2, stage 7 +248.3 ps | `make eco-dpd-slack` |
 
 ## Status
+
+**Release 1.2** is commit 29491d8: the rounding ECO as a small patch, with
+the frozen design of release 1.1 unchanged. Its release run, release-1.2
+(`make signoff THREADS=8` with `--record` from a fresh clone of 29491d8,
+with an empty build folder), was still running when this status was
+written; until its record lands, the ECO's figures above come from the
+working run eco-4 of the same scripts.
+
+The 1.2 ECO moves the rounding to stage 7 and keeps stages 5 and 6 in the
+frozen RTL. An equivalence run of the two syntheses (`make eco-equiv`, only
+ports and registers pair) leaves the 16 port registers of each lane unproven
+and finds 30 new registers per lane (sum bits 12 and 24:21, stage 5 columns
+21 to 23); everything else proves equal, and a planted one-bit change in a
+stage 6 register fails it. The patch copies only those registers' cones:
+890 instances added and 17 or 18 removed in each lane, 5,444 changes in all
+against 26,731 in 1.1, none moved or resized. Stage 7 is checked against the
+specification's formula for every sum from -2^23 to 2^23 (`make
+eco-stage7`, in CI). The core reset reaches the new port cones from the
+leaf that fed the old ones, and the worst path into the port registers keeps
++207.9 ps (+136.2 in 1.1's ECO, +257.9 in the frozen design). The ECO's
+routing also takes up the 4,200 signed-off nets whose M1 or M2 wires cover a
+new cell: routed only around them, the first working run stopped in the
+router (`runs/release-1.2.rst`). Power rises to 91.6 mW against 92.0 (89.6
+in 1.1), because the new top sum bits need a second stage 6 adder beside the
+kept one, and both toggle.
 
 **Release 1.1** is commit 4453aa2, signed off by release-1.1 (above); the
 commits after it add records and documents only. The
@@ -100,6 +133,10 @@ stage.
 
 Open:
 
+- The 1.2 ECO leaves 0.4 mW of the 92.0 mW power goal (91.6 mW), and its
+  new cells are not power-recovered. The new stage 5 flops hang on the leaf
+  of their neighbour bit, whose clock pins now see up to 46.4 ps of slew at
+  TT (bar 60); the frozen clock tree is not rebalanced.
 - `signoff/pending` keeps `dpd_eco_slack`: stage 6 of the frozen design has
   +232.2 ps against the 250 ps that the plan kept for the rounding change.
   The ECO made in that room met timing (+94.0 ps), so the room sufficed; the
@@ -119,9 +156,9 @@ Open:
   limits, compared the lock and the recorded figures and passed on both
   designs (29 and 30 checks).
 
-CI (`.ci/run`, with an empty HOME) passed all 23 steps in 18 minutes from a
-fresh clone of commit e6439d3, the release record (and in 21 minutes from
-ced8e92 before it).
+CI (`.ci/run`, with an empty HOME) passed all 25 steps in 32 minutes from a
+fresh clone of commit 29491d8, beside a release run (23 steps in 18 minutes
+from e6439d3 in 1.1).
 
 Hand-off views of both designs (GDS, LEF abstract, Liberty models at SS, TT and
 FF, each written in a session of its own, final netlist, SPEF, SDC of each
