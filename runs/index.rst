@@ -190,3 +190,21 @@ is not judged. Area is standard-cell area without macros.
      - 0
      - 0
      - 61,012 / 8,123
+   * - `release-1.2 <release-1.2.rst>`_, frozen design, clean ``make signoff``
+     - 29491d8
+     - GDS, SIGNOFF PASS, 88.6 mW; ``--release`` PASS (29)
+     - +16.0
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 55,776 / 7,479
+   * - `release-1.2 <release-1.2.rst>`_, rounding ECO, clean ``make signoff``
+     - 29491d8
+     - GDS, SIGNOFF PASS, 91.6 mW; ``--release`` PASS (30)
+     - +16.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 61,012 / 8,123

@@ -8,11 +8,20 @@ frozen design's RTL, flow and database are release 1.1's. Only ``eco/``, its
 tests, the ECO's except list and the documents changed (commit 29491d8).
 
 The release run, release-1.2, is ``make signoff THREADS=8`` with ``--record``
-from a fresh clone of 29491d8 with an empty build folder. It was still
-running when this record was first written. The figures below come from
-the working runs of the same scripts on release 1.1's frozen database,
-which the frozen flow of 29491d8 rebuilds unchanged: eco-3, whose routing
-stopped, and eco-4, which routed clean and was signed off and checked.
+from a fresh clone of 29491d8 with an empty build folder, with nothing
+changed while it ran (4 h 46 min wall clock, exit status 0). It gave
+SIGNOFF PASS on the frozen design (28 checks; lock compared) and on the ECO
+(29 checks), and every own check of both designs passed. The frozen
+design's figures equal release-1.1's. The ECO's patch, placement, routing
+and figures are those of the working run eco-4 below, to the last digit:
+5,340 added and 104 removed, 10,260 nets routed, setup +16.7 ps and hold
++10.2 ps at sign-off, 91.556 mW. ``runs/signoff.csv``, ``runs/eco-changes.txt``,
+``runs/final.png`` and ``runs/eco.png`` come from release-1.2. From the
+same checkout, which sits beside the locked limits, ``signoff run
+signoff/txdfe.toml --release`` on its databases passed (29 checks, lock and
+record compared); ``signoff run signoff/txdfe_eco.toml --release`` on its ECO
+databases passed (30 checks, lock and record compared). The sections below first quote the working runs eco-3,
+whose routing stopped, and eco-4.
 
 What changed from 1.1
 =====================
@@ -241,6 +250,32 @@ the old port cone of their lane, and no buffer is added at the lane's edge.
 What remains of the loss is in the copied cone itself, whose NOR2 drives
 eight loads at 195 ps slew. The path keeps +208 ps in the flow's timing.
 
+
+Release sign-off
+================
+
+``make signoff`` of release-1.2:
+
+.. code-block:: text
+
+   SIGNOFF PASS txdfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txdfe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/txdfe.toml --release -j 4`` on the same databases:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS txdfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/txdfe_eco.toml --release -j 4``, after the record
+above was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS txdfe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Sign-off of the working run
 ===========================

@@ -21,17 +21,17 @@ txdfe_eco,bench_cycles,4254
 txdfe_eco,bench_traffic_end_ns,3969.47
 txdfe_eco,bench_traffic_start_ns,695.232
 txdfe_eco,bench_tx_samples_per_cycle,3
-txdfe_eco,cell_area_um2,7686.74
+txdfe_eco,cell_area_um2,8123.09
 txdfe_eco,core_area_um2,21452.4
 txdfe_eco,die_area_um2,24113.7
 txdfe_eco,excepted_endpoints,2330
 txdfe_eco,exceptions,12
-txdfe_eco,hold_slack_ns,0.006078
+txdfe_eco,hold_slack_ns,0.010166
 txdfe_eco,max_delays_ns,10.852
 txdfe_eco,period_ns,0.852
-txdfe_eco,power_mw,89.5988
-txdfe_eco,setup_slack_ns,0.015123
-txdfe_eco,synth_cells,49645
-txdfe_eco,timed_endpoints,23744
+txdfe_eco,power_mw,91.5564
+txdfe_eco,setup_slack_ns,0.016678
+txdfe_eco,synth_cells,50429
+txdfe_eco,timed_endpoints,23792
 txdfe_eco,tx_gsps,3.52113
-txdfe_eco,wire_length_um,253938
+txdfe_eco,wire_length_um,260425

@@ -10,7 +10,7 @@ symmetric FIR, predistorts every sample with a memoryless complex gain and hands
 the 3 to 7 that the requirements accept) whose synthesized size comes nearest
 the planned 50,000 cells: five taps gave 56,742 cells (runs/synth-taps.rst).
 
-![routed layout of the frozen design (release-1.1)](runs/final.png)
+![routed layout of the frozen design (release-1.2, equal to release-1.1)](runs/final.png)
 
 Two designs are handed off with the same outline, pins, macro placement and
 port budgets: the **frozen design**, whose predistortion output truncates, and
@@ -23,7 +23,7 @@ cones are copied in from the patched synthesis, placed into the free sites
 beside the lanes with every signed-off cell locked, and only the touched nets,
 and the signed-off nets whose low wires cover a new cell, are routed again.
 
-![routed layout of the rounding ECO (release-1.1)](runs/eco.png)
+![routed layout of the rounding ECO (release-1.2)](runs/eco.png)
 
 ## Releases
 
@@ -31,7 +31,7 @@ and the signed-off nets whose low wires cover a new cell, are routed again.
 |---|---|---|---|
 | 1.0 | ce27c5e | release-1: `make signoff THREADS=8` from a fresh clone of 819fa44, whose flow inputs equal ce27c5e's (`runs/release-1.rst`) | both designs, SIGNOFF PASS (28 and 29 checks), `signoff run --release` passed on both, own checks passed |
 | 1.1 | 4453aa2 | release-1.1: `make signoff THREADS=8` from a fresh clone of fac13d0, the ECO's sign-off on 4453aa2 (`runs/release-1.1.rst`) | both designs with the power goal (88.6 and 89.6 mW), SIGNOFF PASS (27 and 28 checks), own checks passed; `signoff run --release` on its databases passed on both (29 and 30, lock and record compared) |
-| 1.2 | 29491d8 | release-1.2: `make signoff THREADS=8` from a fresh clone of 29491d8 (running when this row was written) | the rounding ECO as a small patch; until release-1.2 lands, the working run eco-4 (`runs/release-1.2.rst`) |
+| 1.2 | 29491d8 | release-1.2: `make signoff THREADS=8` from a fresh clone of 29491d8 (`runs/release-1.2.rst`) | the rounding ECO as a small patch (5,444 instance changes), frozen design unchanged; SIGNOFF PASS on both (28 and 29 checks), own checks passed; `signoff run --release` passed on both (29 and 30, lock and record compared) |
 
 The table is the record of each release, and a release is named by its
 commit. Release 1.1 is the power recovery: workload power at TT at most 92.0 mW in both
@@ -45,14 +45,14 @@ changes and the registers that are new, on the unchanged frozen design.
 
 Frozen design: release-1.1, `make signoff THREADS=8` from a fresh clone of
 commit fac13d0 with an empty build folder, SIGNOFF PASS with the power goal
-and every own check passed (`runs/release-1.1.rst`). Rounding ECO: eco-4,
-the 1.2 patch of commit 29491d8 made by `make eco-finish` on release-1.1's
-frozen database, with `signoff run` on it (every check passed but `record`,
-which compares with 1.1's recorded ECO figures) and every own check passed
-(`runs/release-1.2.rst`). Release 1.0's figures are in `runs/release-1.rst`, 1.1's ECO in
+and every own check passed (`runs/release-1.1.rst`). Rounding ECO:
+release-1.2, `make signoff THREADS=8` from a fresh clone of commit 29491d8
+(the 1.2 patch on the frozen database that it rebuilds unchanged), SIGNOFF
+PASS and every own check passed; its figures equal those of the working run
+eco-4 (`runs/release-1.2.rst`). Release 1.0's figures are in `runs/release-1.rst`, 1.1's ECO in
 `runs/release-1.1.rst`. Records are in `runs/`.
 
-| target (specification) | frozen design (release-1.1) | rounding ECO (eco-4, 1.2 patch) | check |
+| target (specification) | frozen design (release-1.1) | rounding ECO (release-1.2) | check |
 |---|---|---|---|
 | workload power at TT at most 92.0 mW (release 1.1) | 88.6 mW (104.8 in 1.0) | 91.6 mW (89.6 in 1.1, whose patch replaced whole cones) | signoff power and goals |
 | core clock 852 ps, setup at SS with 5% OCV and 25 ps uncertainty | +16.0 ps at SS (+106.8 TT, +155.0 FF); +578 ps in shift mode | +16.7 ps at SS (+108.9 TT, +156.7 FF); +578 ps in shift mode | signoff slack |
@@ -79,9 +79,11 @@ which compares with 1.1's recorded ECO figures) and every own check passed
 **Release 1.2** is commit 29491d8: the rounding ECO as a small patch, with
 the frozen design of release 1.1 unchanged. Its release run, release-1.2
 (`make signoff THREADS=8` with `--record` from a fresh clone of 29491d8,
-with an empty build folder), was still running when this status was
-written; until its record lands, the ECO's figures above come from the
-working run eco-4 of the same scripts.
+with an empty build folder, 4 h 46 min), gave SIGNOFF PASS on both designs
+(28 and 29 checks) and every own check passed; `signoff run --release` on
+its databases, from that checkout beside the locked limits, passed on both
+(29 and 30 checks, lock and record compared). The ECO's figures above are
+release-1.2's.
 
 The 1.2 ECO moves the rounding to stage 7 and keeps stages 5 and 6 in the
 frozen RTL. An equivalence run of the two syntheses (`make eco-equiv`, only
